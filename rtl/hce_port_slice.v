@@ -16,49 +16,71 @@ module hce_port_slice (
   // the pin term drops tvalid in the first cycle of reset
   wire clear = reset | ~rst_n;
 
-  wire         port_clk;
-  wire         skid_clk;
-  reg  [518:0] port_data;
-  reg          port_valid;
-  reg  [518:0] skid_data;
-  reg          skid_valid;
+  // The 519-bit port and skid registers are gated in slices of 65 bits, one
+  // gate each, so that every gate drives a small branch and sits deep in the
+  // clock tree.  A single gate over all 519 flip-flops sat near the tree root,
+  // about 240 ps ahead of the registers, and m_axis_tready lost that time
+  // on its way to the gate's enable.
+  localparam WIDTH = 519;
+  localparam SLICE = 65;
+  localparam SLICES = (WIDTH + SLICE - 1) / SLICE;
 
-  // port register
-  hce_clock_gate port_gate (
-    .clk(clk),
-    .enable(~port_valid | m_axis_tready | clear),
-    .test_enable(test_enable),
-    .gated_clk(port_clk)
-  );
+  wire [SLICES-1:0] port_clk;
+  wire [SLICES-1:0] skid_clk;
+  reg  [WIDTH-1:0]  port_data;
+  reg               port_valid;
+  reg  [WIDTH-1:0]  skid_data;
+  reg               skid_valid;
 
-  always @(posedge port_clk) begin
-    if (skid_valid)
-      port_data <= skid_data;
-    else
-      port_data <= in_data;
-  end
+  // the port register loads while it is empty or its beat moves on; the skid
+  // only changes when a beat arrives while the port holds with tready low, or
+  // when its beat moves on with tready high, and in both cases its next valid
+  // is in_valid & port_valid
+  wire port_enable = ~port_valid | m_axis_tready | clear;
+  wire skid_enable = (m_axis_tready ? skid_valid : in_valid) | clear;
 
-  always @(posedge port_clk) begin
+  genvar i;
+  generate
+    for (i = 0; i < SLICES; i = i + 1) begin : slice
+      localparam LO = i * SLICE;
+      localparam HI = (LO + SLICE < WIDTH ? LO + SLICE : WIDTH) - 1;
+
+      (* keep *)
+      hce_clock_gate port_gate (
+        .clk(clk),
+        .enable(port_enable),
+        .test_enable(test_enable),
+        .gated_clk(port_clk[i])
+      );
+
+      (* keep *)
+      hce_clock_gate skid_gate (
+        .clk(clk),
+        .enable(skid_enable),
+        .test_enable(test_enable),
+        .gated_clk(skid_clk[i])
+      );
+
+      always @(posedge port_clk[i]) begin
+        if (skid_valid)
+          port_data[HI:LO] <= skid_data[HI:LO];
+        else
+          port_data[HI:LO] <= in_data[HI:LO];
+      end
+
+      always @(posedge skid_clk[i])
+        skid_data[HI:LO] <= in_data[HI:LO];
+    end
+  endgenerate
+
+  always @(posedge port_clk[0]) begin
     if (clear)
       port_valid <= 1'b0;
     else
       port_valid <= skid_valid | in_valid;
   end
 
-  // skid register
-  // the skid only changes when a beat arrives while the port holds with tready low, or when its
-  // beat moves on with tready high, and in both cases its next valid is in_valid & port_valid
-  hce_clock_gate skid_gate (
-    .clk(clk),
-    .enable((m_axis_tready ? skid_valid : in_valid) | clear),
-    .test_enable(test_enable),
-    .gated_clk(skid_clk)
-  );
-
-  always @(posedge skid_clk)
-    skid_data <= in_data;
-
-  always @(posedge skid_clk) begin
+  always @(posedge skid_clk[0]) begin
     if (clear)
       skid_valid <= 1'b0;
     else
