@@ -11,7 +11,7 @@ export NUM_DICT THREADS BUILD_DIR RTL_FILES
 B := $(BUILD_DIR)
 SHARED := flow/setup.tcl
 
-.PHONY: all synth floorplan pdn scan place cts grt route gds signoff early count image check-floorplan check-floorplan-bad scan-sim scan-sim-bad xprop xprop-bad model clean FORCE
+.PHONY: all synth floorplan pdn scan place cts grt route gds signoff early count image check-floorplan check-floorplan-bad scan-sim scan-sim-bad xprop xprop-bad check-final check-final-bad model clean FORCE
 all: gds
 
 synth: $(B)/synth.v
@@ -59,7 +59,7 @@ $(B)/place.odb: $(B)/place.key
 
 LATE := flow/corners.tcl flow/report_timing.tcl flow/clock_report.tcl constraints/func.sdc $(SHARED)
 
-$(B)/cts.key: $(B)/place.odb flow/cts.tcl $(LATE) FORCE
+$(B)/cts.key: $(B)/place.odb flow/cts.tcl flow/scan_order.tcl $(LATE) FORCE
 	$(call key)
 $(B)/cts.odb: $(B)/cts.key
 	$(OPENROAD) -log $(B)/cts.log flow/cts.tcl >/dev/null
@@ -124,10 +124,29 @@ xprop-bad:
 	! tests/xprop/run.sh --bad $(B)/xprop_bad
 	grep -q "register 0x010 reads" $(B)/xprop_bad/xprop.log
 
-# the whole sign-off from a clean checkout, with the own scripts
+# final checks: SLVT share, utilization and the read path from the farthest bank
+check-final: $(B)/final.gds
+	$(OPENROAD) -log $(B)/check_final.log flow/check_final.tcl
+
+# the check must fail when the SLVT share exceeds its limit
+check-final-bad: $(B)/final.gds
+	! CHECK_SLVT_LIMIT=0.1 $(OPENROAD) -log $(B)/check_final_bad.log flow/check_final.tcl
+	grep -q "FAIL SLVT share" $(B)/check_final_bad.log
+
+# the whole sign-off from a clean checkout, with the own scripts; every step
+# runs, and the target fails at the end if any of them failed
+SIGNOFF_STEPS := \
+	"signoff run signoff/hce.toml -j $(THREADS)" \
+	"tests/scan/run.sh $(B)/final.odb $(B)/scan_sim_final" \
+	"tests/scan/run.sh --cut $(B)/final.odb $(B)/scan_sim_final_cut; test \$$? -ne 0" \
+	"tests/xprop/run.sh $(B)/xprop" \
+	"tests/xprop/run.sh --netlist $(B)/synth.v $(B)/xprop_synth" \
+	"$(MAKE) check-floorplan" \
+	"$(MAKE) check-final" \
+	"$(MAKE) check-final-bad"
 signoff: $(B)/final.gds
-	signoff run signoff/hce.toml -j $(THREADS)
-	tests/scan/run.sh $(B)/final.odb $(B)/scan_sim_final
-	tests/xprop/run.sh $(B)/xprop
-	tests/xprop/run.sh --netlist $(B)/synth.v $(B)/xprop_synth
-	$(MAKE) check-floorplan
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if ! sh -c "$$step"; then echo "== FAILED: $$step"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "== make signoff: $$failed step(s) failed"; test $$failed -eq 0

@@ -370,7 +370,10 @@ Egress
   is bypassed while it is empty, so the latency above holds while the DMA
   writer accepts every beat.  The port register is a register slice with one
   skid register.  ``m_axis_tready`` drives only the clock gates of those two
-  registers, and the rest of the egress sees a registered ready.  The
+  registers, and the rest of the egress sees a registered ready.  Each of the
+  two registers has one gate for every 65 bits, so that each gate drives a
+  small branch of the clock tree and its clock arrives late enough for the
+  500 ps input budget of ``m_axis_tready``.  The
   ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast`` registers carry no
   reset, because ``m_axis_tvalid`` qualifies them, so they are unknown before
   the first beat.
@@ -725,9 +728,16 @@ Scan
   The design has full scan.  Plain flip-flops are swapped for ``SDFHx1``
   after the floorplan and are stitched in placement order after global
   placement into 12 chains whose lengths differ by at most one flip-flop.
+  After the clock tree is built, each chain is reordered within its own
+  flip-flops so that every hop runs to a flip-flop whose clock arrives no later
+  than the launching one, give or take 8 ps, with the nearest flip-flop next
+  among equals.  Scan hops then need no hold buffers across the skew between
+  gated and free branches of the tree.
   The stitching is an own script on the database, because the kit's cells are
-  not supported by ``scan_replace``.  A chain that passes from ``lite_clk``
-  flip-flops to ``clk`` flip-flops gets a lockup latch at the crossing.  In
+  not supported by ``scan_replace``.  The ``lite_clk`` flip-flops end the chain
+  beside them, behind a lockup latch that is clocked by the last ``clk``
+  flip-flop and open while that clock is low.  The latch then opens on a
+  falling ``clk`` edge, half a period away from every ``lite_clk`` edge.  In
   scan shift both clock ports are driven by the tester at 100 MHz with aligned
   edges, and ``scan_en`` is held at 1.
 

@@ -25,6 +25,24 @@ set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable \
   -balance_levels -apply_ndr none
 
+# The tree builder hangs the register tree and the gated tree on the port
+# apart, so the port drives both.  One buffer at the port gives it a single
+# load, as every other input has, and makes the port a common point of every
+# clock path.
+set port [$block findBTerm clk]
+set port_net [$port getNet]
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clk_port_buffer]
+set tree_root [odb::dbNet_create $block clk_port_buffered]
+$tree_root setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $tree_root
+}
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm Y] connect $tree_root
+$port_buffer setLocation [expr {[[$block getCoreArea] xMin] + 1000}] [[$port getBBox] yMin]
+$port_buffer setPlacementStatus PLACED
+
 # ungated nets of the core tree, from the port through tree buffers only
 proc tree_nets {net} {
   set nets [list $net]
@@ -125,6 +143,10 @@ while {$stages < $count} {
 estimate_parasitics -placement
 puts [format "cts: %d delay stages of %.1f ps on lite_clk, mean latency %.1f ps against %.1f on clk" \
   $stages $step [mean_latency [dict get $clock_pins lite_clk]] [mean_latency [dict get $clock_pins clk]]]
+
+# scan hops follow the tree's arrivals, latest first
+source $flow_dir/scan_order.tcl
+estimate_parasitics -placement
 
 # repair setup at the slow corner and hold at both. The kit's delay cells
 # are barred by the dont-use pattern for the xp sizes, so they are freed for hold.

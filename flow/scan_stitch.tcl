@@ -172,7 +172,7 @@ for {set band 0} {$band < $chain_count} {incr band} {
   foreach axis {1 0} {
     set order [serpentine $members $axis $from_top]
     if {$band == $lite_band} {
-      set order [concat [serpentine $lite_flops 1 $from_top] $order]
+      set order [concat $order [serpentine $lite_flops 1 [expr {!$from_top}]]]
     }
     set length [path_length $order [$core_box xMin] $pin_y]
     if {[llength $path] == 0 || $length < $best} {
@@ -199,7 +199,10 @@ for {set band 0} {$band < $chain_count} {incr band} {
     set clock [[$inst findITerm CLK] getNet]
 
     # a latch open on the low phase of the launching clock holds the bit
-    # across the skew between the two clock trees
+    # across the skew between the two clock trees.  The lite_clk flops end
+    # their chain, so that the latch opens on a falling clk edge, half a
+    # period away from every lite_clk edge; the other way round it would open
+    # on a falling lite_clk edge, which is also a rising clk edge.
     if {$previous_domain ne "" && $domain ne $previous_domain} {
       set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
       lassign $position px py

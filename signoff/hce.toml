@@ -4,6 +4,7 @@ patience = 4
 
 related_clocks = [["clk", "lite_clk"]]
 
+
 [files]
 synth = "build/hce/synth.v"
 odb = "build/hce/final.odb"
@@ -59,4 +60,10 @@ output_ns = [0.0, 4.0]
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latch where a scan chain passes from lite_clk to clk flip-flops"
+reason = "lockup latch where a scan chain passes from clk to lite_clk flip-flops"
+
+# the chip grid above the M9 pins adds its own drop to the 3% per rail, so
+# the block keeps to half of it
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
