@@ -122,10 +122,35 @@ module hce_read_gather #(
       row_mask[i] <= ({1'b0, group_1, i[3:0]} < count_1);
   end
 
-  // read rotator, row pair j of the group comes from bank (j + c) mod 8
-  assign rotate_1 = column_pair_2[0] ? {capture[127:0], capture[1023:128]} : capture;
-  assign rotate_2 = column_pair_2[1] ? {rotate_1[255:0], rotate_1[1023:256]} : rotate_1;
-  assign rotate_4 = column_pair_2[2] ? {rotate_2[511:0], rotate_2[1023:512]} : rotate_2;
+  // Each 128-bit lane of the rotator and of the gather register has its own
+  // copy of the column pair and kind registers.  One register drove all 1,024
+  // bits of a rotator level through a buffer tree that lost 190 ps at global
+  // route.
+  wire [1023:0] data_word;
+  wire [1023:0] header_word;
+  wire [1023:0] gather_next;
+
+  generate
+    for (b = 0; b < 8; b = b + 1) begin : lane
+      reg [2:0] column_pair;
+      reg [1:0] kind;
+
+      (* keep *)
+      always @(posedge clk) begin
+        column_pair <= column_pair_1;
+        kind <= kind_1;
+      end
+
+      assign gather_next[128*b +: 128] = kind == KIND_DATA ? data_word[128*b +: 128] :
+                                         kind == KIND_UPDATE ? update_head[128*b +: 128] :
+                                         header_word[128*b +: 128];
+
+      // read rotator, row pair j of the group comes from bank (j + c) mod 8
+      assign rotate_1[128*b +: 128] = column_pair[0] ? capture[128*((b + 1) % 8) +: 128] : capture[128*b +: 128];
+      assign rotate_2[128*b +: 128] = column_pair[1] ? rotate_1[128*((b + 2) % 8) +: 128] : rotate_1[128*b +: 128];
+      assign rotate_4[128*b +: 128] = column_pair[2] ? rotate_2[128*((b + 4) % 8) +: 128] : rotate_2[128*b +: 128];
+    end
+  endgenerate
 
   genvar j;
   generate
@@ -152,6 +177,9 @@ module hce_read_gather #(
                        23'd0, count_2, 16'd0, sequence_2,
                        23'd0, column_odd < NUM_DICT, 4'd0, column_odd};
 
+  assign data_word = {data_odd, data_even};
+  assign header_word = {header_odd, header_even};
+
   // gather register, stage 3
   assign update_pop = valid_2 & (kind_2 == KIND_UPDATE);
 
@@ -164,21 +192,15 @@ module hce_read_gather #(
 
   always @(posedge gather_clk) begin
     case (kind_2)
-      KIND_DATA: begin
-        gather_data <= {data_odd, data_even};
-        gather_user <= {kind_2, column_odd, kind_2, column_even};
-      end
-      KIND_UPDATE: begin
-        gather_data <= update_head;
-        gather_user <= {KIND_UPDATE, 4'd0, KIND_UPDATE, 4'd0};
-      end
-      default: begin
-        gather_data <= {header_odd, header_even};
-        gather_user <= {kind_2, column_odd, kind_2, column_even};
-      end
+      KIND_DATA: gather_user <= {kind_2, column_odd, kind_2, column_even};
+      KIND_UPDATE: gather_user <= {KIND_UPDATE, 4'd0, KIND_UPDATE, 4'd0};
+      default: gather_user <= {kind_2, column_odd, kind_2, column_even};
     endcase
     gather_last <= last_2;
   end
+
+  always @(posedge gather_clk)
+    gather_data <= gather_next;
 
   always @(posedge clk) begin
     if (reset)
