@@ -68,7 +68,7 @@ foreach bterm [$block getBTerms] {
 set farthest ""
 set distance -1
 foreach inst [$block getInsts] {
-  if {[regexp {^bank\[([0-9])\]\.ram\.ram$} [$inst getName] -> bank]} {
+  if {[regexp {^bank\\?\[([0-9])\\?\]\.ram\.ram$} [$inst getName] -> bank]} {
     set box [$inst getBBox]
     set d [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $pin_x / $pins) + abs(([$box yMin] + [$box yMax]) / 2.0 - $pin_y / $pins)}]
     if {$d > $distance} {
@@ -89,28 +89,31 @@ foreach cell [get_cells -filter "ref_name =~ SDFH*" *] {
     lappend captures $cell
   }
 }
+if {$bank_cell eq "" || [llength $captures] == 0} {
+  judge 0 "read path from the farthest bank" "no bank macro or capture register found (bank '$farthest')"
+  puts "check-final: FAIL ($failures)"
+  exit 1
+}
 set report $build/final_bank_read.rpt
 set stream [open $report w]
-puts $stream [format "farthest bank: %s, %.0f um from the egress pins" $farthest [ord::dbu_to_microns $distance]]
+puts $stream [format "farthest bank: %s, %.0f um from the egress pins" $farthest [ord::dbu_to_microns [expr {int($distance)}]]]
 close $stream
 foreach corner {slow fast} {
   report_checks -path_delay max -corner $corner -from $bank_cell -to $captures -format full_clock_expanded -fields {slew cap} -digits 1 >> $report
   report_checks -path_delay max -corner $corner -from $captures \
     -format full_clock_expanded -fields {slew cap} -digits 1 >> $report
 }
-set worst ""
-foreach ends [list [find_timing_paths -path_delay max -from $bank_cell -to $captures] \
-                   [find_timing_paths -path_delay max -from $captures]] {
-  if {[llength $ends] > 0} {
-    set slack [get_property [lindex $ends 0] slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-  } else {
-    set worst unconstrained
-    break
+
+# slack is read before the next search, which frees the path ends of the last
+proc worst_of {ends} {
+  if {[llength $ends] == 0} {
+    return unconstrained
   }
+  return [format %.1f [get_property [lindex $ends 0] slack]]
 }
+set into [worst_of [find_timing_paths -path_delay max -from $bank_cell -to $captures]]
+set from [worst_of [find_timing_paths -path_delay max -from $captures]]
+set worst [expr {[string is double -strict $into] && [string is double -strict $from] ? min($into, $from) : "unconstrained"}]
 judge [expr {[string is double -strict $worst] && $worst >= 0}] \
   "read path from bank $farthest, worst slack $worst ps (in [file tail $report])" \
   "the read path from the farthest bank must be constrained and met"

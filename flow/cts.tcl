@@ -150,7 +150,9 @@ estimate_parasitics -placement
 
 # repair setup at the slow corner and hold at both. The kit's delay cells
 # are barred by the dont-use pattern for the xp sizes, so they are freed for hold.
-repair_timing -setup -repair_tns 100
+# setup is repaired 20 ps beyond the target, because global route adds to
+# the placement estimate on long nets
+repair_timing -setup -repair_tns 100 -setup_margin 20
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin

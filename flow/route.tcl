@@ -6,8 +6,8 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 source $platform/setRC.tcl
 
-detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
-  -drc_report_iter_step 5 -verbose 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 # the kit's technology has no antenna rules and no diode cell, so the check
 # is the whole of the antenna step

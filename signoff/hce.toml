@@ -5,10 +5,13 @@ patience = 4
 related_clocks = [["clk", "lite_clk"]]
 
 
+[vars]
+build = "build/hce"
+
 [files]
-synth = "build/hce/synth.v"
-odb = "build/hce/final.odb"
-gds = "build/hce/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
