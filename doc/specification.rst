@@ -626,11 +626,26 @@ from the trial netlist as the standard-cell area, with every flip-flop counted
 at the area of its scan flip-flop ``SDFHx1``, plus the macro area, divided by
 0.52.  The core height is rounded to an even number of 0.27 um rows and the
 width to the 0.054 um site, with a core margin of 2.16 um on every side.  The
-outline is fixed at RTL freeze from that figure.  The trial netlist at
-``NUM_DICT`` = 3 (84,340 cells, run ``synth-sweep``) gives a core of 317.52 x
-158.76 um (run ``place-4``), larger than the plan because the FIFOs, summary
-snapshots and crossbar registers hold about 18,600 flip-flops against the
-planned 15,000.  The RTL is not frozen, so this outline is not final.
+outline is fixed at RTL freeze from that figure.
+
+The RTL is frozen at commit 32a017f, with ``NUM_DICT`` = 3.  Its netlist
+(84,832 cells, 18,685 flip-flops, run ``place-5``) gives 12,746 um² of cells
+after scan and 13,486 um² of macros, and the outline below.  It is larger than
+the plan because the FIFOs, summary snapshots and crossbar registers hold about
+18,700 flip-flops against the planned 15,000.  A later RTL change needs a
+reason from a report, a review or a failing test.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die
+     - 321.84 x 163.08 um, 52,485.7 um²
+   * - core
+     - 317.52 x 158.76 um (2:1), 50,409.5 um²
+   * - starting utilization
+     - 52.04% (``make check-floorplan``, ``place-5``)
 
 The plan at ``NUM_DICT`` = 4 is about 8,900 um² of cells after scan (about
 15,000 flip-flops) and 14,240 um² of macros, which gives about 44,500 um² of

@@ -2,15 +2,25 @@ source [file dirname [info script]]/setup.tcl
 set_thread_count $threads
 open_stage route
 
-# fill every row, decaps first
+# Every row is filled with plain fillers of each threshold flavour, since
+# the placer matches the implant of the neighbouring cells.  Decaps carry
+# first-metal shapes, which can break spacing to the wires once routing is done.
 set fill_cells {}
-foreach size {6 4 2 1} {
-  lappend fill_cells DECAPx${size}_ASAP7_75t_L
+foreach flavour $flavours {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
-lappend fill_cells FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+
+# a net that shares its name with an instance cannot be read back from the
+# written netlist, so such nets are renamed
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
 
 write_db $build/final.odb
 write_def $build/final.def

@@ -24,14 +24,13 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# repair on routed lengths, routing only what changed
+# Setup and slew are repaired on routed lengths, routing only what changed.
+# Hold is left to the routed database: in this window every hold buffer
+# reruns the global router over the whole grid, and a repair of a few
+# thousand endpoints did not end in 40 minutes.
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set hold_margin 10
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $dont_use
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt_incremental_congestion.rpt
 check_placement -verbose

@@ -70,3 +70,13 @@ reason = "lockup latch where a scan chain passes from clk to lite_clk flip-flops
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.5
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every register access is answered OKAY (Jwaneng-HCE interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "every access is 32 bits wide, so address bits 1 and 0 are ignored (Jwaneng-HCE interface, Registers)"
