@@ -11,7 +11,7 @@ export NUM_DICT THREADS BUILD_DIR RTL_FILES
 B := $(BUILD_DIR)
 SHARED := flow/setup.tcl
 
-.PHONY: all synth floorplan pdn scan place cts grt route gds signoff early count image check-floorplan check-floorplan-bad scan-sim scan-sim-bad xprop xprop-bad check-final check-final-bad model clean FORCE
+.PHONY: all synth floorplan pdn scan place cts grt route gds signoff early count image image-route check-floorplan check-floorplan-bad scan-sim scan-sim-bad xprop xprop-bad check-final check-final-bad model clean FORCE
 all: gds
 
 synth: $(B)/synth.v
@@ -90,6 +90,10 @@ count: $(B)/synth.v
 
 image: $(B)/place.odb
 	$(OPENROAD) -log $(B)/image.log flow/image.tcl >/dev/null
+
+# signal layers of the streamed layout
+image-route: $(B)/final.gds
+	$${PYTHON_EXE:-python3} flow/image_routed.py $(B)/final.gds $$FLOW_HOME/platforms/asap7/KLayout/asap7.lyp $(B)/route.png
 
 check-floorplan: $(B)/place.odb
 	$(OPENROAD) -log $(B)/check_floorplan.log flow/check_floorplan.tcl

@@ -155,6 +155,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set last $element
     }
   }
+  # Only buffers that feed the port alone are followed back: a buffer that
+  # repair put on the last flop's output may also drive functional loads,
+  # which must stay with that flop.
   set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set out_pin ""
   while {1} {
@@ -162,10 +165,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$driver eq "NULL"} {
       error "scan order: scan_out\[$chain\] has no driver"
     }
-    if {[$driver getInst] eq $last} {
+    set inst [$driver getInst]
+    if {$inst eq $last || ![string match BUF* [[$inst getMaster] getName]]} {
       break
     }
-    set out_pin [[$driver getInst] findITerm A]
+    set sinks [expr {[llength [$out_net getITerms]] - 1 + [llength [$out_net getBTerms]]}]
+    if {$out_pin ne "" && $sinks != 1} {
+      break
+    }
+    set out_pin [$inst findITerm A]
     set out_net [$out_pin getNet]
   }
   if {$out_pin eq ""} {

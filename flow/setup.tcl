@@ -98,3 +98,15 @@ proc read_constraints {sdc} {
     error "constraints: check_setup\n$findings"
   }
 }
+
+# The technology LEF gives the cuts no resistance, so extraction would see
+# ideal vias. Each cut takes the platform's figure (kilohms in its RC script).
+proc set_cut_resistance {} {
+  set script [open $::platform/setRC.tcl]
+  foreach line [split [read $script] \n] {
+    if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kilohms]} {
+      [[ord::get_db_tech] findLayer $cut] setResistance [expr {$kilohms * 1000.0}]
+    }
+  }
+  close $script
+}
