@@ -44,8 +44,9 @@ exist yet.
        cycle after a read, because the models drive unknown data when the
        macro is not enabled.
      - ``test=workload`` (evictions in full sets, four block sets) on RTL.
-       The same run on the netlist is part of sign-off and has not been run
-       yet.
+       The same run on the final netlist is part of sign-off.  Its one run
+       so far (``signoff-1``) failed on a netlist with a chain reorder fault,
+       so it has not yet passed.
    * - 3
      - A read in the issue register meets a row pair write one cycle later.
        Waiting a cycle puts the second beat at the port register 6 cycles
@@ -114,8 +115,10 @@ exist yet.
        gates is in the timing budget.
      - ``test=backpressure``: every beat held one cycle and random
        single-cycle drops over header, data and update beats.  A sweep of a
-       drop at every beat position does not exist yet, and the timing report
-       of the ready path in every mode and corner has not been run yet.
+       drop at every beat position does not exist yet.  The ready path into
+       the port gates, now one gate for every 65 bits, met with +0.9 ps after
+       the tree (``cts-3``); it has not been read in sign-off on the frozen
+       RTL.
    * - 9
      - Thirteen update records wait in a two-beat update FIFO when a block
        closes, and the last row misses in all four columns, which makes 17.

@@ -145,3 +145,124 @@ column give the reports and the reasoning.
      -
      -
      - clock-tree
+   * - ``scan-sim-2``
+     - a11e7a1
+     - 3
+     - scan shift simulation of the placed netlist, lite_clk flops at chain ends
+     -
+     -
+     -
+     -
+     -
+     -
+     - first-pass
+   * - ``function-3``
+     - a11e7a1
+     - 3
+     - RTL bench, mutants and coverage
+     -
+     -
+     -
+     -
+     -
+     -
+     - first-pass
+   * - ``cts-3``
+     - bdb383c
+     - 3
+     - clock tree, chains in tree order, setup and hold repair
+     - -0.95
+     - -0.001
+     - +5.5
+     -
+     -
+     - 27,985
+     - first-pass
+   * - ``grt-2``
+     - bdb383c
+     - 3
+     - global route on cts-3, repair stopped after 45 minutes
+     - -196.6 before repair
+     - -6.98
+     - -41.1, not repaired
+     - 0
+     -
+     -
+     - first-pass
+   * - ``route-1``
+     - bdb383c, scratch variant
+     - 3
+     - detailed route of grt-2 with no repair after global route, fill, GDS
+     - -269.9
+     - -53.0
+     - -52.1
+     - 0
+     - 0 (router)
+     - 28,233
+     - first-pass
+   * - ``signoff-1``
+     - bdb383c, scratch variant
+     - 3
+     - whole sign-off of route-1, both modes, SS, TT, FF
+     - -269.9
+     - -53.0
+     - -52.1 (FF)
+     -
+     - pass
+     - 28,233
+     - first-pass
+   * - ``function-4``
+     - 32a017f
+     - 3
+     - RTL bench, mutants and coverage of the frozen RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - first-pass
+   * - ``place-5``
+     - 32a017f
+     - 3
+     - placement of the frozen RTL
+     - -1.7
+     - -0.002
+     - +31.0
+     -
+     -
+     - 26,897
+     - first-pass
+   * - ``cts-4``
+     - 149b29e
+     - 3
+     - clock tree, setup repaired with 20 ps of margin
+     - +19.5
+     - 0
+     - +5.0
+     -
+     -
+     - 28,235
+     - first-pass
+   * - ``grt-3``
+     - 9034fab
+     - 3
+     - global route on cts-4, setup and slew repair only
+     - -162.0 (scan_out[10])
+     - -0.162
+     - -76.1, not repaired
+     - 0
+     -
+     - 28,539
+     - first-pass
+   * - ``structure-1``
+     - 9034fab
+     - 3
+     - structure check alone on the route-1 netlist, with the listed AXI4-Lite ports
+     -
+     -
+     -
+     -
+     -
+     -
+     - first-pass
