@@ -226,9 +226,9 @@ foreach pin [lsort -integer -index 1 $pins] {
         set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_L] "scan_lockup_$chain"]
         [$latch findITerm Q] connect [odb::dbNet_create $block "scan_lockup_out_$chain"]
       }
+      # beside the flop whose leaf net clocks it, so that the leaf keeps its slew
       lassign [scan_position $previous] px py
-      lassign [scan_position $inst] x y
-      $latch setLocation [expr {($px + $x) / 2}] [expr {($py + $y) / 2}]
+      $latch setLocation $px $py
       $latch setPlacementStatus PLACED
       foreach {pin net} [list D $source CLK [[$previous findITerm CLK] getNet]] {
         set iterm [$latch findITerm $pin]

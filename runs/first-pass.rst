@@ -280,6 +280,21 @@ FF):
    * - slack
      - fail: setup -269.9 ps at SS, hold -52.1 ps at FF, -18.6 ps at SS,
        output setup and hold of ``scan_out[0]`` and ``scan_out[10]``
+   * - clocks
+     - fail: two port registers 52.5 ps from the clk mean at SS (limit 50),
+       and 105 ps of clock slew at TT on the lockup latch, which was placed
+       midway between its neighbours on a leaf net of the first
+   * - routing, exceptions, constrained, sdc
+     - pass
+   * - goals
+     - error: the 1.5% drop goal has no figure, since ir could not run
+   * - record
+     - error: no ``runs/signoff.csv`` yet
+   * - frozen, rebuilt, levels, faults
+     - N/A, nothing listed
+
+The verdict was ``SIGNOFF FAIL``: 18 checks passed, 11 failed or could not
+run, and 5 had nothing to judge.  The run took about 50 minutes on 8 threads.
 
 The equivalence fault came from the chain reorder.  The last flop of a chain
 after placement, ``dictionary[0].unit.decision_word0[5]``, fed the
