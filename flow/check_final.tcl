@@ -54,16 +54,7 @@ judge [expr {$utilization > 0 && $utilization < 100}] \
 
 # read path from the bank farthest from the egress pins, on extracted parasitics
 set stage final
-
-# With two corners loaded, the extracted parasitics reach only one of them
-# unless they are read back for each corner.
-set_cut_resistance
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/${stage}.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/${stage}.spef
-}
+read_extraction $stage
 set pin_x 0.0
 set pin_y 0.0
 set pins 0

@@ -22,3 +22,18 @@ proc open_stage_corners {stage} {
   }
   read_db $::build/$stage.odb
 }
+
+# Extraction reaches one corner only when two are loaded, so it is written
+# out and read back for each, with the platform's cut resistances.
+proc read_extraction {name} {
+  set_cut_resistance
+  if {![info exists ::extraction_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::extraction_corner X
+  }
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::build/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::build/$name.spef
+  }
+}

@@ -16,15 +16,6 @@ write_db $build/route.odb
 
 # timing on extracted parasitics
 set stage route
-
-# With two corners loaded, the extracted parasitics reach only one of them
-# unless they are read back for each corner.
-set_cut_resistance
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/${stage}.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/${stage}.spef
-}
+read_extraction $stage
 source $flow_dir/report_timing.tcl
 source $flow_dir/clock_report.tcl

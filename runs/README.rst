@@ -266,3 +266,14 @@ column give the reports and the reasoning.
      -
      -
      - first-pass
+   * - ``eco-1``
+     - 86c05b4, scratch script
+     - 3
+     - hold repair on the route-1 database, stopped after about 10 minutes in its first pass
+     -
+     -
+     - -52.1 before repair
+     -
+     -
+     -
+     - first-pass

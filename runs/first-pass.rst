@@ -305,3 +305,16 @@ feedback came from ``read_gather.bank[2].data[91]``.  The scan shift
 simulation cannot see this, since every chain still shifts.  The reorder now
 follows the port back only through buffers that feed it alone (commit
 057b212); that version has not yet run.
+
+Hold repair on the routed database, ``eco-1``
+=============================================
+
+A scratch script tried the hold repair on the ``route-1`` database with the
+extraction read back at both corners, inside an incremental global route so
+that only the changed nets would be routed again.  It found 4,786 endpoints
+below its 5 ps margin (-52.1 ps, -73.7 ns) and was stopped after about 10 minutes
+without finishing its first pass: a stack sample again showed ``RepairHold::makeHoldDelay``
+rerunning the global router over the whole grid.  A hold repair of this size
+needs the tree balanced first, so that far fewer endpoints miss, or a repair
+outside the incremental window with the touched nets routed again after it.
+The script is not part of the flow.
