@@ -277,3 +277,14 @@ column give the reports and the reasoning.
      -
      -
      - first-pass
+   * - ``grt-4``
+     - 057b212
+     - 3
+     - tree (with the fixed chain reorder) and global route of the frozen RTL; detailed route started, not finished in this session
+     - -162.0 (scan_out[10])
+     - -0.162
+     - -76.1, not repaired
+     - 0
+     -
+     - 28,539
+     - first-pass

@@ -144,6 +144,9 @@ The worst path of ``grt-3`` runs from
 to the ``scan_out[10]`` pin on the west edge, against the functional output
 budget of the scan ports.  ``cts-4`` used the chain reorder with the fault
 described in the sign-off section, so these databases are not carried on.
+``grt-4`` repeated the tree and global route with the fixed reorder
+(commit 057b212) and gave the same figures as ``grt-3``; its detailed route
+had not finished when these records were written.
 
 Global route, ``grt-2``
 =======================
