@@ -11,7 +11,7 @@ export NUM_DICT THREADS BUILD_DIR RTL_FILES
 B := $(BUILD_DIR)
 SHARED := flow/setup.tcl
 
-.PHONY: paths all synth floorplan pdn scan place cts grt route eco eco-bad gds signoff early count image image-route check-floorplan check-floorplan-bad scan-sim scan-sim-bad xprop xprop-bad check-final check-final-bad model clean FORCE
+.PHONY: clock-slew paths all synth floorplan pdn scan place cts grt route eco eco-bad gds signoff early count image image-route check-floorplan check-floorplan-bad scan-sim scan-sim-bad xprop xprop-bad check-final check-final-bad model clean FORCE
 all: gds
 
 synth: $(B)/synth.v
@@ -183,6 +183,15 @@ signoff: $(B)/final.gds
 	  if ! sh -c "$$step"; then echo "== FAILED: $$step"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "== make signoff: $$failed step(s) failed"; test $$failed -eq 0
+
+# clock pin slew at TT grouped by leaf cell, from a layout and its TT
+# extraction (by default the sign-off's); a diagnosis, it judges nothing
+CLOCK_SLEW_DB ?= $(B)/final.odb
+CLOCK_SLEW_SPEF ?= build/signoff/hce/parasitics/TT.spef
+clock-slew:
+	CLOCK_SLEW_DB=$(CLOCK_SLEW_DB) CLOCK_SLEW_SPEF=$(CLOCK_SLEW_SPEF) CLOCK_SLEW_REPORT=$(B)/clock_slew.rpt \
+	  $(OPENROAD) -log $(B)/clock_slew.log flow/clock_slew.tcl >/dev/null
+	cat $(B)/clock_slew.rpt
 
 include flow/handoff.mk
 

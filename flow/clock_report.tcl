@@ -48,14 +48,16 @@ foreach clock [lsort [dict keys $all]] {
 }
 
 # cells of the tree and of hold repair, by name as the tools give them
-set counts {clock_buffers 0 clock_gates 0 hold_buffers 0 dummy_loads 0}
+set counts {clock_buffers 0 leaf_buffers 0 clock_gates 0 hold_buffers 0 dummy_loads 0}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {[string match ICG* $master]} {
     dict incr counts clock_gates
-  } elseif {[regexp {^(clkbuf|delaybuf|clk_port_buffer|lite_clk_delay|repeater)} $name]} {
+  } elseif {[regexp {^(clkbuf|delaybuf|clk_port_buffer|lite_clk_port_buffer|lite_clk_delay|repeater)} $name]} {
     dict incr counts clock_buffers
+  } elseif {[regexp {^(lite_)?clk_leaf_[0-9]+$} $name]} {
+    dict incr counts leaf_buffers
   } elseif {[string match clkload* $name]} {
     dict incr counts dummy_loads
   } elseif {[regexp {^hold[0-9]+$} $name]} {

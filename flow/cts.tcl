@@ -59,9 +59,24 @@ proc centre {sinks} {
 # registers of a region are then clocked through the same number of stages.
 set leaf_fanout 24
 set leaf_span 24
-set gate_master [$db findMaster ICGx2_ASAP7_75t_L]
-set leaf_master [$db findMaster BUFx4_ASAP7_75t_L]
 set leaf_nets {}
+
+# Leaf cells are sized by the number of pins that they drive, so that clock
+# slew stays under the 60 ps limit at TT.  On route-2 an ICGx2 on 21 to 24
+# registers gave 52 to 102 ps there, and on 11 or 12 registers up to 59 ps.
+proc gate_master {count} {
+  if {$count <= 6} {
+    set name ICGx2_ASAP7_75t_L
+  } elseif {$count <= 12} {
+    set name ICGx3_ASAP7_75t_L
+  } else {
+    set name ICGx5_ASAP7_75t_L
+  }
+  return [[ord::get_db] findMaster $name]
+}
+proc leaf_master {count} {
+  return [[ord::get_db] findMaster [expr {$count <= 12 ? "BUFx4_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]]
+}
 
 proc place_among {inst group} {
   lassign [centre $group] x y
@@ -91,13 +106,13 @@ foreach gate $gates {
   set output [[$gate findITerm GCLK] getNet]
   set sinks [sinks_of $output]
   set groups [partition $sinks [expr {int(ceil([llength $sinks] / double($leaf_fanout)))}]]
-  $gate swapMaster $gate_master
+  $gate swapMaster [gate_master [llength [lindex $groups 0]]]
   place_among $gate [lindex $groups 0]
   lappend leaf_nets $output
   set index 0
   foreach group [lrange $groups 1 end] {
     incr index
-    set copy [odb::dbInst_create $block $gate_master ${name}_$index]
+    set copy [odb::dbInst_create $block [gate_master [llength $group]] ${name}_$index]
     set net [odb::dbNet_create $block [$output getName]_$index]
     $net setSigType CLOCK
     foreach pin {CLK ENA SE} {
@@ -124,7 +139,7 @@ foreach port {clk lite_clk} {
     }
   }
   foreach group [partition $sinks [expr {int(ceil([llength $sinks] / double($leaf_fanout)))}]] {
-    set leaf [odb::dbInst_create $block $leaf_master ${port}_leaf_$leaves]
+    set leaf [odb::dbInst_create $block [leaf_master [llength $group]] ${port}_leaf_$leaves]
     set net [odb::dbNet_create $block ${port}_leaf_$leaves]
     $net setSigType CLOCK
     [$leaf findITerm A] connect $root
@@ -145,21 +160,26 @@ clock_tree_synthesis -clk_nets $root_nets -root_buf $clock_buffer -buf_list $clo
   -sink_clustering_enable -balance_levels -apply_ndr none -no_insertion_delay
 
 # The tree builder hangs its trees on the port, so the port drives a long wire
-# to the tree's root.  One buffer at the port gives it a single load, and the
-# long wire is buffered in the repair below.
-set port [$block findBTerm clk]
-set port_net [$port getNet]
-set port_buffer [odb::dbInst_create $block [$db findMaster $clock_buffer] clk_port_buffer]
-set tree_root [odb::dbNet_create $block clk_port_buffered]
-$tree_root setSigType CLOCK
-foreach iterm [$port_net getITerms] {
-  $iterm disconnect
-  $iterm connect $tree_root
+# to the tree's root.  One buffer at each port gives it a single load, and the
+# long wire is buffered in the repair below.  On lite_clk the delay stages
+# come ahead of that buffer, so that each drives one short net: on route-2
+# the last delay cell drove the long wire itself and took 133 ps on the
+# placement estimate but 69 ps extracted.
+foreach port_name {clk lite_clk} {
+  set port [$block findBTerm $port_name]
+  set port_net [$port getNet]
+  set port_buffer [odb::dbInst_create $block [$db findMaster $clock_buffer] ${port_name}_port_buffer]
+  set tree_root [odb::dbNet_create $block ${port_name}_port_buffered]
+  $tree_root setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $tree_root
+  }
+  [$port_buffer findITerm A] connect $port_net
+  [$port_buffer findITerm Y] connect $tree_root
+  $port_buffer setLocation [expr {[[$block getCoreArea] xMin] + 1000}] [[$port getBBox] yMin]
+  $port_buffer setPlacementStatus PLACED
 }
-[$port_buffer findITerm A] connect $port_net
-[$port_buffer findITerm Y] connect $tree_root
-$port_buffer setLocation [expr {[[$block getCoreArea] xMin] + 1000}] [[$port getBBox] yMin]
-$port_buffer setPlacementStatus PLACED
 
 # long clock wires get repeaters
 estimate_parasitics -placement
@@ -172,11 +192,12 @@ read_constraints $sdc_func
 estimate_parasitics -placement
 
 # lite_clk tree behind a delay chain at its root, because the tree builder
-# balances each clock alone and the two clocks share paths
-proc mean_latency {pins} {
+# balances each clock alone and the two clocks share paths.  Its gap to clk
+# is taken at both corners: the latest arrival at SS and the earliest at FF.
+proc mean_latency {pins which} {
   set total 0.0
   foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    set total [expr {$total + [get_property $pin arrival_${which}_rise]}]
   }
   return [expr {$total / [llength $pins]}]
 }
@@ -184,8 +205,16 @@ set clock_pins {clk {} lite_clk {}}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == CLK"] {
   dict lappend clock_pins [get_full_name [lindex [get_property $pin clocks] 0]] $pin
 }
+# the larger of the two gaps, signed by the one at SS
+proc lite_gap {} {
+  set slow [expr {[mean_latency [dict get $::clock_pins clk] max] - [mean_latency [dict get $::clock_pins lite_clk] max]}]
+  set fast [expr {[mean_latency [dict get $::clock_pins clk] min] - [mean_latency [dict get $::clock_pins lite_clk] min]}]
+  return [list $slow $fast]
+}
+proc worst_gap {gap} {
+  return [tcl::mathfunc::max {*}[lmap value $gap {expr {abs($value)}}]]
+}
 estimate_parasitics -placement
-set core_latency [mean_latency [dict get $clock_pins clk]]
 set stages 0
 proc add_delay_stage {master} {
   set block [ord::get_db_block]
@@ -205,17 +234,17 @@ proc add_delay_stage {master} {
   incr ::stages
 }
 
-# Delay cells close most of the gap without passing the clk mean, and
-# buffers of a few picoseconds the rest.  A stage that does not bring the mean
-# nearer is taken out again.
+# Delay cells close most of the gap without passing the clk mean at SS, and
+# buffers of a few picoseconds the rest.  A stage that does not bring the
+# larger gap of the two corners down is taken out again.
 foreach {name overshoot} {HB4xp67_ASAP7_75t_L 0 BUFx2_ASAP7_75t_L 1} {
   set master [[ord::get_db] findMaster $name]
   while {$stages < 16} {
-    set gap [expr {$core_latency - [mean_latency [dict get $clock_pins lite_clk]]}]
+    set gap [lite_gap]
     add_delay_stage $master
     estimate_parasitics -placement
-    set left [expr {$core_latency - [mean_latency [dict get $clock_pins lite_clk]]}]
-    if {abs($left) >= abs($gap) || (!$overshoot && $left < 0)} {
+    set left [lite_gap]
+    if {[worst_gap $left] >= [worst_gap $gap] || (!$overshoot && [lindex $left 0] < 0)} {
       set stage [[ord::get_db_block] findInst lite_clk_delay_[incr stages -1]]
       set net [[$stage findITerm Y] getNet]
       set root [[$stage findITerm A] getNet]
@@ -232,8 +261,8 @@ foreach {name overshoot} {HB4xp67_ASAP7_75t_L 0 BUFx2_ASAP7_75t_L 1} {
     }
   }
 }
-puts [format "cts: %d delay stages on lite_clk, mean latency %.1f ps against %.1f on clk" \
-  $stages [mean_latency [dict get $clock_pins lite_clk]] [mean_latency [dict get $clock_pins clk]]]
+puts [format "cts: %d delay stages on lite_clk, lite_clk %.1f ps before clk at SS and %.1f at FF" \
+  $stages {*}[lite_gap]]
 
 # scan hops follow the tree's arrivals, latest first
 source $flow_dir/scan_order.tcl

@@ -16,6 +16,51 @@ proc stamp {what} {
   puts "eco: [clock format [clock seconds] -format %H:%M:%S] $what"
 }
 
+# each cell's master and place, and each net's pins, before the repair
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# Leaf buffers on more than 6 pins become BUFx8: on route-3 the BUFx4
+# leaves on 7 to 12 pins gave 33 clock pins up to 62.6 ps of slew at TT
+# (limit 60), and the BUFx8 leaves on up to 24 pins at most 41.7 ps.  The
+# resizer leaves the estimator inconsistent after replace_cell, so this comes
+# before the parasitics are estimated and the extraction is read, and the
+# wires of the resized cells' nets, which no longer fit their pins, go first:
+# those nets are estimated from placement until they are routed again.
+set leaf_resized 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(lite_)?clk_leaf_[0-9]+$} [$inst getName]] && [[$inst getMaster] getName] eq "BUFx4_ASAP7_75t_L"
+      && [llength [[[$inst findITerm Y] getNet] getITerms]] > 7} {
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */BUFx8_ASAP7_75t_L] 0]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    incr leaf_resized
+  }
+}
+puts "eco: $leaf_resized leaf buffers on more than 6 pins resized to BUFx8"
+
 # Every net keeps its extracted parasitics; a net that the repair makes or
 # changes is estimated from placement, since the placement estimate is the
 # source in force when the extraction is read.
@@ -27,18 +72,6 @@ report_tns
 report_worst_slack -min
 report_tns -min
 
-# The global router follows every change from here on, so that the nets the
-# repair touches get new guides and every other net keeps its own.
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.25
-global_route -start_incremental
-stamp "incremental global route started"
-
-# each cell's master and place before the repair
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
 
 # a sample of nets with their extracted wire capacitance, and the cells on them
 proc wire_capacitance {name} {
@@ -66,6 +99,78 @@ for {set index 0} {$index < [llength $all_nets]} {incr index 401} {
 }
 stamp "[dict size $sample] sample nets with their extracted wire capacitance"
 
+# lite_clk against clk on the extracted tree.  The tree stage matched them
+# on the placement estimate; here delay stages are added at the lite_clk
+# port, one at a time, while a stage brings the larger of the two gaps (the
+# mean latest arrival at SS and the mean earliest at FF) down.  A new stage
+# drives one short net, estimated from placement until it is routed.
+proc mean_arrival {pins which} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_${which}_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+set clock_pins {clk {} lite_clk {}}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == CLK"] {
+  dict lappend clock_pins [get_full_name [lindex [get_property $pin clocks] 0]] $pin
+}
+set clk_mean [list [mean_arrival [dict get $clock_pins clk] max] [mean_arrival [dict get $clock_pins clk] min]]
+proc lite_gap {} {
+  lassign $::clk_mean slow fast
+  set pins [dict get $::clock_pins lite_clk]
+  return [list [expr {$slow - [mean_arrival $pins max]}] [expr {$fast - [mean_arrival $pins min]}]]
+}
+proc worst_gap {gap} {
+  return [tcl::mathfunc::max {*}[lmap value $gap {expr {abs($value)}}]]
+}
+# Stages go in and out through the resizer, which keeps the parasitics of
+# the nets it touches estimated; cells connected by hand leave the estimator
+# inconsistent and the repair below refuses to start (EST-0104).
+proc add_lite_stage {master index} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm lite_clk]
+  set x [ord::dbu_to_microns [expr {[[$block getCoreArea] xMin] + 2000 + $index * 600}]]
+  set y [ord::dbu_to_microns [[$port getBBox] yMin]]
+  insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -net [get_nets [[$port getNet] getName]] \
+    -location [list $x $y] -buffer_name lite_clk_delay_eco_$index -net_name lite_clk_delay_eco_$index
+  # the resizer may append a number to the name given
+  set made [get_cells -quiet lite_clk_delay_eco_${index}*]
+  if {[llength $made] != 1} {
+    error "eco: delay stage lite_clk_delay_eco_$index was not inserted"
+  }
+  return [$block findInst [get_full_name [lindex $made 0]]]
+}
+proc remove_lite_stage {stage} {
+  set name [$stage getName]
+  remove_buffers [get_cells $name]
+  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+    error "eco: delay stage $name was not removed"
+  }
+}
+set gap [lite_gap]
+puts [format "eco: lite_clk %.1f ps before clk at SS and %.1f at FF, as routed" {*}$gap]
+set lite_stages 0
+while {$lite_stages < 8} {
+  set best {}
+  foreach master {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L} {
+    set stage [add_lite_stage $master $lite_stages]
+    set trial [lite_gap]
+    remove_lite_stage $stage
+    if {[worst_gap $trial] < [worst_gap $gap] && ($best eq "" || [worst_gap $trial] < [worst_gap [lindex $best 1]])} {
+      set best [list $master $trial]
+    }
+  }
+  if {$best eq ""} {
+    break
+  }
+  add_lite_stage [lindex $best 0] $lite_stages
+  set gap [lindex $best 1]
+  incr lite_stages
+  puts [format "eco: lite_clk stage %s, %.1f ps before clk at SS and %.1f at FF" [lindex $best 0] {*}$gap]
+}
+stamp "$lite_stages delay stages added on lite_clk"
+
 set_dont_use $dont_use
 repair_design -slew_margin 10 -cap_margin 10
 stamp "slew and capacitance repaired"
@@ -92,8 +197,8 @@ dict for {name capacitance} $sample {
 }
 set moved 0
 dict for {name figures} $untouched {
-  lassign $figures before after
-  if {abs($after - $before) > 0.01 * max($before, 0.1)} {
+  lassign $figures extracted now
+  if {abs($now - $extracted) > 0.01 * max($extracted, 0.1)} {
     incr moved
   }
 }
@@ -151,6 +256,21 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# and of every net whose pins changed: a removed buffer leaves its input
+# net with new loads, and a pin swap moves two nets between a cell's pins,
+# while the cells on them stay where they were (on route-2 the router met a
+# kept wire that no longer reached the merged loads of a port net, and stopped)
+set changed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $nets $name]} {
+    continue
+  }
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set nets $name $net
+    incr changed
+  }
+}
 set destroyed 0
 dict for {name net} $nets {
   set wire [$net getWire]
@@ -159,9 +279,17 @@ dict for {name net} $nets {
     incr destroyed
   }
 }
-stamp "cells touched: $touched; [dict size $nets] nets to route again, $destroyed wires removed"
-global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
-stamp "incremental global route ended"
+stamp "cells touched: $touched; $changed further nets with new pins; [dict size $nets] nets to route again, $destroyed wires removed"
+# The global router gives every net new guides once the repair is done.  In
+# an incremental window around the repair, the router stopped on route-2 when
+# the repair removed a buffer and merged two nets' routes (GRT-0703: no
+# segment connects to the pin position); without buffer removal the setup
+# repair had not ended after 25 minutes, and with it and no window it took
+# under a minute.  Nets that kept their wires keep them in detailed routing.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -congestion_report_file $build/eco_congestion.rpt -allow_congestion
+stamp "global route done"
 
 write_db $build/eco_place.odb
 stamp done

@@ -29,7 +29,9 @@ report_worst_slack -min
 # reruns the global router over the whole grid, and a repair of a few
 # thousand endpoints did not end in 40 minutes.
 global_route -start_incremental
-repair_design
+# with a margin, so that detailed routing does not push pins past the limits
+# (route-2 had 587 pins over the slew limit at SS before its repair)
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt_incremental_congestion.rpt
