@@ -79,12 +79,12 @@ $(B)/route.odb: $(B)/route.key
 $(B)/eco_place.key: $(B)/route.odb flow/eco.tcl flow/nets.tcl $(LATE) FORCE
 	$(call key)
 $(B)/eco_place.odb: $(B)/eco_place.key
-	$(OPENROAD) -log $(B)/eco_place.log flow/eco.tcl >/dev/null
+	$(OPENROAD) -log $(B)/eco_place.log flow/eco.tcl > $(B)/eco_place.out 2>&1
 
 $(B)/eco.key: $(B)/eco_place.odb flow/eco_route.tcl $(LATE) FORCE
 	$(call key)
 $(B)/eco.odb: $(B)/eco.key
-	$(OPENROAD) -log $(B)/eco.log flow/eco_route.tcl >/dev/null
+	$(OPENROAD) -log $(B)/eco.log flow/eco_route.tcl > $(B)/eco.out 2>&1
 
 # the repair stage must stop when the extraction is not in force
 eco-bad: $(B)/route.odb

@@ -1,6 +1,5 @@
-# Detailed routing after the repair on the routed database.  The nets that
-# the repair touched lost their wires in the repair stage and are routed
-# along their new guides, while every other net keeps its wires.
+# Detailed routing after the repair on the routed database, along the
+# guides that the repair stage gave every net.
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/corners.tcl
 set_thread_count $threads
@@ -24,30 +23,25 @@ proc route_violations {report} {
   return $violations
 }
 
+# Every signal wire is removed and the whole design is routed again along
+# the guides of the repair stage.  With the untouched wires kept, the router
+# crashed twice after some passes (eco-9 on route-2, after "checkConnectivity
+# break" on a port net; eco-11 on route-3, a segmentation fault with no message kept), and
+# earlier a repair of thousands of cells under kept wires met 1.8 million
+# violations in its first pass.
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set removed 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    odb::dbWire_destroy $wire
+    incr removed
+  }
+}
+puts "eco route: $removed signal wires removed for a full detailed route"
 file delete -force $build/eco_drc.rpt
 detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-set violations [route_violations $build/eco_drc.rpt]
-puts "eco route: $violations violations with the untouched wires kept"
-
-# A repair of thousands of cells put them under the old wires of nets that
-# it did not touch, and the router then met 1.8 million violations in its
-# first pass.  Where the kept wires leave violations, every signal wire is
-# removed and the whole design is routed again along the guides.
-if {$violations > 0} {
-  set removed 0
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      odb::dbWire_destroy $wire
-      incr removed
-    }
-  }
-  puts "eco route: $removed signal wires removed for a full detailed route"
-  file delete -force $build/eco_drc.rpt
-  detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-  puts "eco route: [route_violations $build/eco_drc.rpt] violations after the full route"
-}
+puts "eco route: [route_violations $build/eco_drc.rpt] violations after the full route"
 check_antennas -report_file $build/eco_antennas.rpt
 write_db $build/eco.odb
 
