@@ -541,3 +541,135 @@ column give the reports and the reasoning.
      -
      -
      - leaf-tree
+   * - ``clock-slew-1``
+     - 9f42be3 script
+     - 3
+     - clock pin slew at TT by leaf cell, route-2 database with the sign-off's TT extraction; 4,220 pins over 60 ps, 4,095 on ICGx2 copies with 19 to 24 registers
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - leaf-sizing
+   * - ``cts-6``
+     - 9f42be3
+     - 3
+     - clock tree, leaf cells sized by load, port buffers on both clocks; lite_clk 7.0 ps late at SS, 24.9 early at FF; 3,810 hold buffers
+     - -20.4
+     - -0.14
+     - +5.6
+     - -
+     - -
+     - 27,917
+     - leaf-sizing
+   * - ``grt-6``
+     - 9f42be3
+     - 3
+     - global route, with slew and capacitance margins in its repair
+     - -74.3
+     - -0.27
+     - -24.3 (unrepaired)
+     - 0
+     - -
+     - 28,353
+     - leaf-sizing
+   * - ``route-3``
+     - 9f42be3
+     - 3
+     - detailed route, 0 violations after seven passes, 1,101,106 um
+     - -106.0
+     - -3.69
+     - -30.7
+     - 0
+     - 0 (router)
+     - 28,353
+     - leaf-sizing
+   * - ``clock-slew-2``
+     - 9f42be3
+     - 3
+     - clock pin slew at TT by leaf cell on route-3 with its own extraction: 33 pins over 60 ps, on BUFx4 leaves with 7 to 12 pins
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - leaf-sizing
+   * - ``eco-6``
+     - 9f42be3 working tree, scratch
+     - 3
+     - repair stage on route-2 with the incremental window and without buffer removal; setup repair stopped after 25 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - leaf-sizing
+   * - ``eco-7``
+     - 9f42be3 working tree, scratch
+     - 3
+     - repair stage on route-2 without the window: every cell taken for new, every wire removed (variable clash); not routed
+     - +5.5 (estimate)
+     - -
+     - +5.0 (estimate)
+     - -
+     - -
+     - -
+     - leaf-sizing
+   * - ``eco-8``
+     - 9f42be3 working tree, scratch
+     - 3
+     - repair stage on route-2 with lite_clk stages connected by hand: EST-0104 at the slew repair
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - leaf-sizing
+   * - ``eco-9``
+     - 9f42be3 working tree, scratch
+     - 3
+     - repair stage on route-2, 1,660 new cells; route with kept wires crashed (checkConnectivity break on a port net)
+     - +5.5 (estimate)
+     - -
+     - +5.0 (estimate)
+     - -
+     - -
+     - -
+     - leaf-sizing
+   * - ``eco-10``
+     - 9f42be3 working tree
+     - 3
+     - repair stage on route-3 with leaf resizing ahead of extraction: stopped by ODB-0390 (a kept wire shorts the new BUFx8)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - leaf-sizing
+   * - ``eco-11``
+     - 9f42be3
+     - 3
+     - repair stage on route-3: 847 new cells, 108 resized, 1,943 nets to route; route with kept wires crashed (segmentation fault)
+     - +5.0 (estimate)
+     - -
+     - +5.0 (estimate)
+     - -
+     - -
+     - -
+     - leaf-sizing
+   * - ``signoff-route-3``
+     - 9f42be3
+     - 3
+     - sign-off --only slack,electrical,clocks on the route-3 layout before the repair stage: SIGNOFF PARTIAL, 26 minutes; 59 slew pins at SS, 33 clock pins over 60 ps at TT, port skew passes
+     - -106.0
+     - -3.64
+     - -29.2 (FF)
+     - -
+     - -
+     - -
+     - leaf-sizing
