@@ -673,3 +673,14 @@ column give the reports and the reasoning.
      - -
      - -
      - leaf-sizing
+   * - ``eco-12``
+     - f9328f6
+     - 3
+     - repair stage on route-3 with a full detailed route: 0 violations; own extraction
+     - -65.8
+     - -2.15
+     - -16.1
+     - -
+     - 0 (router)
+     - -
+     - leaf-sizing

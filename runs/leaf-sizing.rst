@@ -344,3 +344,16 @@ after the fault of the removed buffer's net, which the stage now handles, so
 ``eco-11``'s crash is a second, unknown one.  The stage's route now removes
 every signal wire and routes the whole design along the new guides, as
 ``eco-3`` did on the earlier layout (run ``eco-12``, below).
+
+Full route after the repair
+===========================
+
+``make eco`` of f9328f6 (run ``eco-12``) routed the whole repaired database
+again along the new guides: 98,960 signal wires removed, 0 router violations
+at the end.  On the stage's own extraction it gives setup -65.8 ps at SS (TNS
+-2.15 ns) and hold -16.1 ps (TNS -0.41 ns), against +5.0 ps for both on the
+repair's estimates: a full route moves most wires, so the repair's figures
+do not carry over.  ``lite_clk`` is 11 ps late at SS and 32 ps early at FF
+(means 460.3 / 221.4 ps against 448.9 / 253.6 on ``clk``), 4,497 hold buffers
+in all.  Neither fill, stream nor the sign-off has run on it yet; a second
+repair round on this database is the next step.
