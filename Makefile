@@ -1,17 +1,21 @@
 NUM_DICT ?= 3
 THREADS ?= 8
+# detailed routing runs alone on the machine's 15 cores, one left free
+ROUTE_THREADS ?= 14
+# the repair round whose routed database is finished and streamed
+LAST_ECO ?= eco2
 BUILD_DIR ?= build/hce
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 YOSYS ?= yosys
 OPENROAD ?= openroad -exit -no_init -threads $(THREADS)
-export NUM_DICT THREADS BUILD_DIR RTL_FILES
+export NUM_DICT THREADS BUILD_DIR RTL_FILES LAST_ECO
 
 .DELETE_ON_ERROR:
 
 B := $(BUILD_DIR)
 SHARED := flow/setup.tcl
 
-.PHONY: clock-slew paths all synth floorplan pdn scan place cts grt route eco eco-bad gds signoff early count image image-route check-floorplan check-floorplan-bad scan-sim scan-sim-bad xprop xprop-bad check-final check-final-bad model clean FORCE
+.PHONY: clock-slew paths all synth floorplan pdn scan place cts grt route eco eco2 eco-bad gds signoff early count image image-route check-floorplan check-floorplan-bad scan-sim scan-sim-bad xprop xprop-bad check-final check-final-bad model clean FORCE
 all: gds
 
 synth: $(B)/synth.v
@@ -23,6 +27,7 @@ cts: $(B)/cts.odb
 grt: $(B)/grt.odb
 route: $(B)/route.odb
 eco: $(B)/eco.odb
+eco2: $(B)/eco2.odb
 gds: $(B)/final.gds
 
 # a stage reruns when the content of its inputs changes, not their dates: its
@@ -65,7 +70,7 @@ $(B)/cts.key: $(B)/place.odb flow/cts.tcl flow/scan_order.tcl $(LATE) FORCE
 $(B)/cts.odb: $(B)/cts.key
 	$(OPENROAD) -log $(B)/cts.log flow/cts.tcl >/dev/null
 
-$(B)/grt.key: $(B)/cts.odb flow/grt.tcl $(LATE) FORCE
+$(B)/grt.key: $(B)/cts.odb flow/grt.tcl flow/nets.tcl $(LATE) FORCE
 	$(call key)
 $(B)/grt.odb: $(B)/grt.key
 	$(OPENROAD) -log $(B)/grt.log flow/grt.tcl >/dev/null
@@ -73,18 +78,32 @@ $(B)/grt.odb: $(B)/grt.key
 $(B)/route.key: $(B)/grt.odb flow/route.tcl $(LATE) FORCE
 	$(call key)
 $(B)/route.odb: $(B)/route.key
-	$(OPENROAD) -log $(B)/route.log flow/route.tcl >/dev/null
+	THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(B)/route.log flow/route.tcl >/dev/null
 
 # repair on extracted parasitics, with the touched nets routed again
-$(B)/eco_place.key: $(B)/route.odb flow/eco.tcl flow/nets.tcl $(LATE) FORCE
+ECO_SCRIPTS := flow/eco.tcl flow/eco_second.tcl flow/repair.tcl flow/nets.tcl flow/spef_subset.py
+$(B)/eco_place.key: $(B)/route.odb $(ECO_SCRIPTS) $(LATE) FORCE
 	$(call key)
 $(B)/eco_place.odb: $(B)/eco_place.key
 	$(OPENROAD) -log $(B)/eco_place.log flow/eco.tcl > $(B)/eco_place.out 2>&1
+	$(OPENROAD) -log $(B)/eco_second.log flow/eco_second.tcl > $(B)/eco_second.out 2>&1
 
 $(B)/eco.key: $(B)/eco_place.odb flow/eco_route.tcl $(LATE) FORCE
 	$(call key)
 $(B)/eco.odb: $(B)/eco.key
-	$(OPENROAD) -log $(B)/eco.log flow/eco_route.tcl > $(B)/eco.out 2>&1
+	THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(B)/eco.log flow/eco_route.tcl > $(B)/eco.out 2>&1
+
+# a second round, on the first round's routed database
+$(B)/eco2_place.key: $(B)/eco.odb $(ECO_SCRIPTS) $(LATE) FORCE
+	$(call key)
+$(B)/eco2_place.odb: $(B)/eco2_place.key
+	ECO_IN=eco ECO_OUT=eco2 $(OPENROAD) -log $(B)/eco2_place.log flow/eco.tcl > $(B)/eco2_place.out 2>&1
+	ECO_OUT=eco2 $(OPENROAD) -log $(B)/eco2_second.log flow/eco_second.tcl > $(B)/eco2_second.out 2>&1
+
+$(B)/eco2.key: $(B)/eco2_place.odb flow/eco_route.tcl $(LATE) FORCE
+	$(call key)
+$(B)/eco2.odb: $(B)/eco2.key
+	ECO_OUT=eco2 THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(B)/eco2.log flow/eco_route.tcl > $(B)/eco2.out 2>&1
 
 # the repair stage must stop when the extraction is not in force
 eco-bad: $(B)/route.odb
@@ -94,10 +113,10 @@ eco-bad: $(B)/route.odb
 	grep -q "so the extracted parasitics were replaced" $(B)/eco_bad.log
 
 # final.odb comes with the stream
-$(B)/final.key: $(B)/eco.odb flow/finish.tcl flow/nets.tcl flow/stream.py $(SHARED) FORCE
-	$(call key)
+$(B)/final.key: $(B)/$(LAST_ECO).odb flow/finish.tcl flow/nets.tcl flow/stream.py $(SHARED) FORCE
+	$(call key,LAST_ECO=$(LAST_ECO))
 $(B)/final.gds: $(B)/final.key
-	$(OPENROAD) -log $(B)/final.log flow/finish.tcl >/dev/null
+	LAST_ECO=$(LAST_ECO) $(OPENROAD) -log $(B)/final.log flow/finish.tcl >/dev/null
 
 FORCE:
 

@@ -10,15 +10,31 @@ foreach flavour $flavours {
     $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz
 }
 
-# slow for setup, fast for hold; the memories have their typical view in both
-proc open_stage_corners {stage} {
+# typical corner liberty, for the hold repair on the routed database: the
+# memories' typical view meets typical cells there, and route-3's sign-off
+# found hold misses at TT (bank write data to the SRAM) with FF met
+set typical_libs {}
+foreach flavour $flavours {
+  set vt [dict get $flavour_names $flavour]
+  lappend typical_libs \
+    $lib_dir/asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_TT_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz
+}
+
+# slow for setup, fast (and typical where asked) for hold; the memories have
+# their typical view in every corner
+proc open_stage_corners {stage {corners {slow fast}}} {
   source $::platform/liberty_suppressions.tcl
-  define_corners slow fast
-  foreach lib [concat $::slow_libs $::macro_libs] {
-    read_liberty -corner slow $lib
-  }
-  foreach lib [concat $::fast_libs $::macro_libs] {
-    read_liberty -corner fast $lib
+  define_corners {*}$corners
+  set ::stage_corners $corners
+  set libs [dict create slow $::slow_libs typical $::typical_libs fast $::fast_libs]
+  foreach corner $corners {
+    foreach lib [concat [dict get $libs $corner] $::macro_libs] {
+      read_liberty -corner $corner $lib
+    }
   }
   read_db $::build/$stage.odb
 }
@@ -33,7 +49,7 @@ proc read_extraction {name} {
   }
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $::build/$name.spef
-  foreach corner {slow fast} {
+  foreach corner $::stage_corners {
     read_spef -corner $corner $::build/$name.spef
   }
 }

@@ -74,8 +74,11 @@ proc gate_master {count} {
   }
   return [[ord::get_db] findMaster $name]
 }
+# A leaf buffer is BUFx4 up to 6 pins: on route-3 the BUFx4 leaves on 7 to
+# 12 pins gave 33 clock pins up to 62.6 ps at TT (run clock-slew-2), and the
+# BUFx8 leaves on 19 to 24 pins at most 41.7 ps.
 proc leaf_master {count} {
-  return [[ord::get_db] findMaster [expr {$count <= 12 ? "BUFx4_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]]
+  return [[ord::get_db] findMaster [expr {$count <= 6 ? "BUFx4_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]]
 }
 
 proc place_among {inst group} {

@@ -1,42 +1,24 @@
 # Repair on the routed database: slew, setup and hold on extracted
 # parasitics.  The nets that the repair touched lose their wires and are
-# routed again in the next stage (eco_route.tcl).
+# routed again in the next stage (eco_route.tcl).  A round reads the routed
+# database ECO_IN (route, or the round before) and writes ${ECO_OUT}_place.
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/corners.tcl
 source $flow_dir/nets.tcl
+source $flow_dir/repair.tcl
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "route"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "eco"}]
 set_thread_count $threads
-open_stage_corners route
+open_stage_corners $eco_in {slow typical fast}
 set ::clock_tree_built 1
 read_constraints $sdc_func
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 rename_instance_named_nets $block
 
-proc stamp {what} {
-  puts "eco: [clock format [clock seconds] -format %H:%M:%S] $what"
-}
-
-# each cell's master and place, and each net's pins, before the repair
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set pins_before {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-}
+# each cell's master and place, and each net's pins and guides, before the repair
+set snapshot [take_snapshot $block]
+set before [dict get $snapshot cells]
 
 # Leaf buffers on more than 6 pins become BUFx8: on route-3 the BUFx4
 # leaves on 7 to 12 pins gave 33 clock pins up to 62.6 ps of slew at TT
@@ -65,7 +47,7 @@ puts "eco: $leaf_resized leaf buffers on more than 6 pins resized to BUFx8"
 # changes is estimated from placement, since the placement estimate is the
 # source in force when the extraction is read.
 estimate_parasitics -placement
-read_extraction eco_start
+read_extraction ${eco_out}_start
 stamp "extracted parasitics read"
 report_worst_slack -max
 report_tns
@@ -133,11 +115,11 @@ proc add_lite_stage {master index} {
   set x [ord::dbu_to_microns [expr {[[$block getCoreArea] xMin] + 2000 + $index * 600}]]
   set y [ord::dbu_to_microns [[$port getBBox] yMin]]
   insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -net [get_nets [[$port getNet] getName]] \
-    -location [list $x $y] -buffer_name lite_clk_delay_eco_$index -net_name lite_clk_delay_eco_$index
+    -location [list $x $y] -buffer_name lite_clk_delay_${::eco_out}_$index -net_name lite_clk_delay_${::eco_out}_${index}_net
   # the resizer may append a number to the name given
-  set made [get_cells -quiet lite_clk_delay_eco_${index}*]
+  set made [get_cells -quiet lite_clk_delay_${::eco_out}_${index}*]
   if {[llength $made] != 1} {
-    error "eco: delay stage lite_clk_delay_eco_$index was not inserted"
+    error "eco: delay stage lite_clk_delay_${::eco_out}_$index was not inserted"
   }
   return [$block findInst [get_full_name [lindex $made 0]]]
 }
@@ -207,89 +189,16 @@ if {[dict size $untouched] < 50 || $moved > 0} {
   error "eco: $moved of [dict size $untouched] untouched sample nets changed their wire capacitance, so the extracted parasitics were replaced"
 }
 
-repair_timing -setup -repair_tns 100 -setup_margin 5
-stamp "setup repaired"
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 5
-set_dont_use $dont_use
-stamp "hold repaired"
+repair_pass
+legalize_new_cells $block $before
+set nets [guide_changed_nets $block $snapshot $build/${eco_out}_congestion.rpt]
 
-# Only new and resized cells are legalized; every other cell is locked in
-# place, so that its wires stay as routed.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-stamp "[llength $locked] cells locked while the new and resized cells were legalized"
-
-# wires of every net on a new, resized or moved cell are routed again
-set touched {new 0 resized 0 moved 0}
-set nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location
-    if {$master ne [[$inst getMaster] getName]} {
-      dict incr touched resized
-    } elseif {$location ne [$inst getLocation]} {
-      dict incr touched moved
-    } else {
-      continue
-    }
-  } else {
-    dict incr touched new
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-# and of every net whose pins changed: a removed buffer leaves its input
-# net with new loads, and a pin swap moves two nets between a cell's pins,
-# while the cells on them stay where they were (on route-2 the router met a
-# kept wire that no longer reached the merged loads of a port net, and stopped)
-set changed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND} || [dict exists $nets $name]} {
-    continue
-  }
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    dict set nets $name $net
-    incr changed
-  }
-}
-set destroyed 0
+# the second pass (eco_second.tcl), in a session of its own, times the nets
+# that this pass made or changed on their global routes
+set listing [open $build/${eco_out}_changed.txt w]
 dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
+  puts $listing $name
 }
-stamp "cells touched: $touched; $changed further nets with new pins; [dict size $nets] nets to route again, $destroyed wires removed"
-# The global router gives every net new guides once the repair is done.  In
-# an incremental window around the repair, the router stopped on route-2 when
-# the repair removed a buffer and merged two nets' routes (GRT-0703: no
-# segment connects to the pin position); without buffer removal the setup
-# repair had not ended after 25 minutes, and with it and no window it took
-# under a minute.  Nets that kept their wires keep them in detailed routing.
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.25
-global_route -congestion_report_file $build/eco_congestion.rpt -allow_congestion
-stamp "global route done"
-
-write_db $build/eco_place.odb
+close $listing
+write_db $build/${eco_out}_first.odb
 stamp done

@@ -1,9 +1,11 @@
 # Detailed routing after the repair on the routed database, along the
-# guides that the repair stage gave every net.
+# guides of the repair stage: the routed database's own for every net that
+# the repair left as it was, new ones for the nets that it made or changed.
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/corners.tcl
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "eco"}]
 set_thread_count $threads
-open_stage_corners eco_place
+open_stage_corners ${eco_out}_place
 set ::clock_tree_built 1
 read_constraints $sdc_func
 source $platform/setRC.tcl
@@ -39,14 +41,14 @@ foreach net [$block getNets] {
   }
 }
 puts "eco route: $removed signal wires removed for a full detailed route"
-file delete -force $build/eco_drc.rpt
-detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-puts "eco route: [route_violations $build/eco_drc.rpt] violations after the full route"
-check_antennas -report_file $build/eco_antennas.rpt
-write_db $build/eco.odb
+file delete -force $build/${eco_out}_drc.rpt
+detailed_route -output_drc $build/${eco_out}_drc.rpt -drc_report_iter_step 5 -verbose 1
+puts "eco route: [route_violations $build/${eco_out}_drc.rpt] violations after the full route"
+check_antennas -report_file $build/${eco_out}_antennas.rpt
+write_db $build/${eco_out}.odb
 
 # timing on the new extraction
-set stage eco
+set stage $eco_out
 read_extraction $stage
 source $flow_dir/report_timing.tcl
 source $flow_dir/clock_report.tcl

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/nets.tcl
 set_thread_count $threads
-open_stage eco
+open_stage $::env(LAST_ECO)
 
 # Every row is filled with plain fillers of each threshold flavour, since
 # the placer matches the implant of the neighbouring cells.  Decaps carry

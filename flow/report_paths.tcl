@@ -10,7 +10,7 @@ foreach lib [concat [dict get [list slow $slow_libs fast $fast_libs] $corner] $m
   read_liberty $lib
 }
 set database [expr {[info exists ::env(PATHS_DB)] ? $::env(PATHS_DB) : "$build/final.odb"}]
-set extraction [expr {[info exists ::env(PATHS_SPEF)] ? $::env(PATHS_SPEF) : "$build/eco.spef"}]
+set extraction [expr {[info exists ::env(PATHS_SPEF)] ? $::env(PATHS_SPEF) : "$build/$::env(LAST_ECO).spef"}]
 read_db $database
 set ::clock_tree_built 1
 read_constraints [dict get [list func $sdc_func shift $sdc_shift] $mode]

@@ -6,6 +6,12 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 source $platform/setRC.tcl
 
+# timing on the global route guides that detailed routing follows
+estimate_parasitics -global_routing
+set stage grt
+source $flow_dir/report_timing.tcl
+source $flow_dir/clock_report.tcl
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 

@@ -4,18 +4,7 @@ set_thread_count $threads
 set corner $::env(VIEW_CORNER)
 set views $build/views
 
-# typical corner liberty
-set typical_libs {}
-foreach flavour $flavours {
-  set vt [dict get $flavour_names $flavour]
-  lappend typical_libs \
-    $lib_dir/asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${vt}_TT_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib \
-    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz
-}
-
+# the typical corner liberty comes with corners.tcl
 # Only this corner is loaded: with several in one session, the model of the
 # fast corner takes the slow clock-to-output.  The memories have their
 # typical view at every corner.
