@@ -3,7 +3,7 @@ THREADS ?= 8
 # detailed routing runs alone on the machine's 15 cores, one left free
 ROUTE_THREADS ?= 14
 # the repair round whose routed database is finished and streamed
-LAST_ECO ?= eco2
+LAST_ECO ?= eco
 BUILD_DIR ?= build/hce
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 YOSYS ?= yosys
@@ -109,8 +109,8 @@ $(B)/eco2.odb: $(B)/eco2.key
 eco-bad: $(B)/route.odb
 	mkdir -p $(B)/eco_bad
 	ln -sf ../route.odb $(B)/eco_bad/route.odb
-	! BUILD_DIR=$(B)/eco_bad $(OPENROAD) -log $(B)/eco_bad.log tests/eco/lose_extraction.tcl
-	grep -q "so the extracted parasitics were replaced" $(B)/eco_bad.log
+	! BUILD_DIR=$(B)/eco_bad $(OPENROAD) -log $(B)/eco_bad.log tests/eco/lose_extraction.tcl > $(B)/eco_bad.out 2>&1
+	grep -q "so the extracted parasitics were replaced" $(B)/eco_bad.out
 
 # final.odb comes with the stream
 $(B)/final.key: $(B)/$(LAST_ECO).odb flow/finish.tcl flow/nets.tcl flow/stream.py $(SHARED) FORCE

@@ -684,3 +684,47 @@ column give the reports and the reasoning.
      - 0 (router)
      - -
      - leaf-sizing
+   * - ``cts-7``
+     - 6fb0cf7
+     - 3
+     - clock tree from an empty build folder, BUFx4 leaves only up to 6 pins; lite_clk 7.5 ps late at SS, 24.6 early at FF; 3,743 hold buffers
+     - +7.4
+     - 0
+     - +7.5
+     - -
+     - -
+     - 27,916
+     - repair-passes
+   * - ``grt-7``
+     - 6fb0cf7
+     - 3
+     - global route, repair on the router's own figures read back (setup to +30 ps, hold to +15 ps at SS/TT/FF on its figures), first guides kept for 90,552 nets; figures on the saved guides
+     - -101.6
+     - -1.60
+     - -19.7
+     - 0
+     - -
+     - 28,522
+     - repair-passes
+   * - ``route-4``
+     - 6fb0cf7
+     - 3
+     - detailed route at 14 threads, 0 violations, 1,101,305 um, 60 minutes, 22.4 GB peak; own extraction
+     - -183.5
+     - -9.74
+     - -27.5
+     - 0
+     - 0 (router)
+     - 28,522
+     - repair-passes
+   * - ``eco-test-1``
+     - 6fb0cf7 working tree, scratch
+     - 3
+     - both repair passes in one session on the grt-7 database, global route estimate for the extraction; the second pass's slew repair estimated the first pass's nets from placement again
+     - +12.8 (second pass, read)
+     - 0
+     - -48.8 (second pass, read)
+     - -
+     - -
+     - -
+     - repair-passes
