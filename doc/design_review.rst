@@ -170,15 +170,16 @@ it, and says what is still open.
        boundary, stated in the integration notes and added to the timing
        constraints as inter-clock uncertainty in both directions, for setup
        and hold.
-     - Open.  The 20 ps inter-clock uncertainty is in the functional
-       constraints for setup and hold in both directions, and sign-off times
-       these paths with all others (``signoff-route-2``).  ``make paths``
-       reports the ``lite_clk`` to ``clk`` paths and back, setup and hold,
-       at SS and FF, one corner a session, on the final database; it has
-       run only on the earlier layout of ``eco-3`` (``paths-1``, fast corner, worst
-       hold -1.7 ps, live map to core map).  On ``route-2`` the ``lite_clk``
-       tree arrives 157 ps before ``clk`` at SS, and the worst hold path at
-       FF, -64.0 ps, runs from ``command_clear`` to ``ingress.clear_level``.
+     - The 20 ps inter-clock uncertainty is in the functional constraints
+       for setup and hold in both directions, and sign-off times these paths
+       with all others.  ``make paths`` on the final database of ``eco-13``
+       (run ``paths-2``, flow extraction, one corner a session) reports
+       ``clk`` to ``lite_clk`` hold +11.4 ps at SS and +12.6 ps at FF, and
+       ``lite_clk`` to ``clk`` hold +145.9 ps at SS and +7.7 ps at FF, with
+       setup above +228 ps both ways; ``lite_clk`` routes 24 ps late at SS
+       and 24 ps early at FF against ``clk``.  Open: the block is not signed
+       off, and ``make paths`` stops in mode ``shift`` at its constraint
+       check.
    * - 12
      - A clear command arrives while records are in the dictionary pipeline.
        Clearing at once would leave the lookups of accepted records reading a

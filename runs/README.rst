@@ -728,3 +728,58 @@ column give the reports and the reasoning.
      - -
      - -
      - repair-passes
+   * - ``eco-13``
+     - 6fb0cf7
+     - 3
+     - repair stage on route-4, two passes (1,074 new cells, 120 resized), guides of unchanged nets kept, full detailed route: 0 violations, 1,103,255 um; own extraction
+     - -74.8
+     - -3.56
+     - +1.75
+     - -
+     - 0 (router)
+     - 28,617
+     - repair-passes
+   * - ``eco-bad-3``
+     - 6fb0cf7
+     - 3
+     - the repair stage's failing case on route-4: 109 of 112 untouched sample nets changed, the stage stopped (the Makefile's grep read the wrong file and is fixed in c741a17)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - repair-passes
+   * - ``paths-2``
+     - c741a17
+     - 3
+     - make paths on the eco-13 final database: func at SS and FF; shift stopped at its constraint check (12,995 unconstrained endpoints)
+     - -74.8
+     - -
+     - +1.7 (FF)
+     - -
+     - -
+     - -
+     - repair-passes
+   * - ``views-2``, ``accept-3``
+     - c741a17
+     - 3
+     - make views and make accept on the eco-13 final database: ten views written in 13.6 minutes at three threads; the abstract and netlist accepted against the frozen outline and pin list (all items passed)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - repair-passes
+   * - ``signoff-eco-13``
+     - c741a17
+     - 3
+     - sign-off of the eco-13 layout, cut off during the drop analysis by a machine shutdown, no verdict line; slack and electrical open, 15 checks passed before the cut
+     - -74.8
+     - -3.56
+     - +1.7 (FF)
+     - -
+     - pass
+     - 28,617
+     - repair-passes

@@ -152,10 +152,118 @@ report had read -48.8 ps.  The second pass now runs in a session of its own.
      - setup +12.1 ps, hold -52.0 ps (TNS -1.82 ns)
    * - second pass: repair
      - 1 hold buffer; the hold repair found 2 endpoints
-   * - detailed route
-     - (being filled from the run)
+   * - detailed route (14 threads)
+     - every signal wire removed, routed along the guides: violations 51,013, 10,388, 8,471, 397, 39, 17, 17, 0; 1,103,255 um; 57 minutes, 21.4 GB peak
+   * - own extraction
+     - setup -74.8 ps (TNS -3.56 ns), hold +1.75 ps (SS and FF); area 28,617 um2, 7,636 hold buffers in all
+   * - clocks at SS (FF)
+     - clk mean 441.5 (247.8) ps, skew 156.3 (105.4) ps; lite_clk mean 465.6 (223.5) ps: 24 ps late at SS, 24 ps early at FF
 
-In the second pass, 335 nets, 303 of them made or changed by the first pass,
-had pins that their new guides do not reach (EST-0026), and the slew repair
-again estimated nets from placement before the hold repair: the -52.0 ps
-that the pass read was not repaired, and its cause is not traced.
+The second pass's -52.0 ps of hold was read on broken figures.  Its worst
+path, bank 7's write data to the SRAM, runs through three of the first
+pass's hold buffers 28 to 48 um apart: placement gives those nets 5 to 7 fF,
+but their global route figures were 0.4 to 2.1 fF, and 335 nets, 303 of them
+made or changed by the first pass, had pins that their routes read back
+from the guides do not reach (EST-0026).  The slew repair then estimated
+those nets from placement again, and the hold repair found two endpoints.
+The detailed route met hold (+1.75 ps on the flow's extraction), so the
+first pass's placement figures held for hold.
+
+Setup did not hold: -74.8 ps after the route against +12.1 ps on the
+repair's figures.  The worst paths are the read gather's column pair and
+header word copies to egress first-beat and gather data registers again,
+now through an OR3x1 on 22.9 fF (194.6 ps of slew) and an AOI21x1 on
+15.6 fF.  The setup repair resized 115 cells, most on those paths, and a
+resized cell's nets counted as changed, so they got new guides and new
+routes: the nets that the repair had timed on their extraction were routed
+anew.  A resized cell stays in place, so its nets could keep their guides;
+that, and the second pass's figures, are the next changes to try.  The
+launch and capture clocks of the worst path differ by 40 ps at SS (422.0
+and 381.8 ps), and skew within ``clk`` is 156 ps at SS.
+
+Paths on the final database (``paths-2``)
+=========================================
+
+``make paths`` on the finished ``eco-13`` database (fill, stream) with the
+flow's extraction, one corner a session.  Mode ``func`` ran at SS and FF;
+mode ``shift`` stopped at its constraint check in both corners: 12,995
+endpoints, scan data inputs among them, read as unconstrained.  That is
+open; the sign-off times ``shift`` on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (``func``)
+     - SS slack (ps)
+     - FF slack (ps)
+   * - worst setup
+     - -74.8 (lane copy of the column pair to ``egress.first_beat[112]``)
+     - +177.5
+   * - worst hold
+     - +11.4 (SS and FF corners of the flow only)
+     - +1.7 (bank 6 write data to its SRAM)
+   * - ``clk`` to ``lite_clk``, setup / hold
+     - +244.3 / +11.4
+     - +317.1 / +12.6
+   * - ``lite_clk`` to ``clk``, setup / hold
+     - +228.7 / +145.9
+     - +403.9 / +7.7
+   * - from the banks (worst: bank 1), setup
+     - +643.6
+     - +681.4
+   * - from the dictionary ways, setup
+     - +260.4
+     - +481.7
+   * - dictionary loop, setup
+     - +72.3
+     - +402.7
+
+The stage's table of each memory (``eco_macros.rpt``, SS) gives the read
+path from each bank's capture registers to the gather: +56.0 ps from bank 3
+(the least), +145.6 from bank 0 and +219.2 from bank 7, the banks at the two
+ends of the row.  These rest on the memories' typical view at every corner.
+
+Hand-off views (``views-2``, ``accept-3``)
+==========================================
+
+``make THREADS=3 views accept`` on the ``eco-13`` final database wrote the
+GDS (204,587,780 bytes), the abstract (191,019), the netlists (12,949,399
+and 59,193,556 with supply pins), the SPEF (232,837,212), Liberty at SS,
+TT and FF (964,648, 963,056 and 962,426, each in a session of its own) and
+the SDC of each mode, in 13.6 minutes.  ``make accept`` passed every item:
+the die is the frozen 324.00 x 162.00 um outline, every port is a pin on its
+listed edge, layer and order, the supply pins are on M9 (15 straps each) and
+the obstructions cover M1 to M7.  The block these views describe is not
+signed off.
+
+Sign-off of the repaired layout (``signoff-eco-13``)
+====================================================
+
+``signoff run signoff/hce.toml -j 10`` on the streamed ``eco-13`` layout
+(commit c741a17).  The machine was shut down while the drop analysis was
+still running, so the run gave no verdict line, and the results of the
+checks that had not reported by then (clock, drop and power, record,
+routing among them) are lost; they were not read.  The results read from
+its console output before that:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, design, structure, bench, coverage, crossings, grid, gatesim (24 runs), placement, macros, power, drc, parasitics, corners
+     - pass
+   * - equiv
+     - pass, with ``scan_en`` held at 0 and ``scan_out`` not compared (the tool's note)
+   * - rtl
+     - pass, with the tool's note that 98 of 59,075 compare points were judged on 20,000 random cycles
+   * - lvs
+     - pass, with the tool's note that the kit has no LVS deck, so metal and vias were traced
+   * - mutants
+     - pass; the known equivalent mutant in the packer survives
+   * - antenna, rebuilt, frozen
+     - not applicable
+   * - slack
+     - open: setup at SS in ``func`` -74.8 ps, 137 of 39,831 endpoints, 3.555 ns in all; hold met (SS +27.1, TT +19.5, FF +1.7 ps); ``shift`` setup +4.93 ns
+   * - electrical
+     - open: 8 pins over the slew limit at SS (worst ``wire12492/A`` 621 ps, a repair buffer's input, then the scan input ``read_gather.bank[3].data[123]`` 533 ps), 3 at TT (472 ps), 1 at FF (402 ps); the output ``_099786_/Y`` (AOI21x1) at 25.4 to 25.6 fF against 23.04 fF at every corner and mode
