@@ -52,3 +52,6 @@ set stage $eco_out
 read_extraction $stage
 source $flow_dir/report_timing.tcl
 source $flow_dir/clock_report.tcl
+
+# slew and capacitance over the Liberty limits on the new extraction
+report_check_types -max_slew -max_capacitance -violators > $build/${eco_out}_electrical.rpt
