@@ -22,39 +22,12 @@ set block [ord::get_db_block]
 
 # the changed nets on the guides that the first pass gave them, the rest on
 # the first pass's extraction without the changed nets
-# In eco-13, 335 nets had pins that their routes, read back from the guides,
-# do not reach (EST-0026); those routes gave hold buffer nets 28 to 48 um
-# long 0.4 to 2.1 fF against 5 to 7 fF from placement, and the pass read a
-# hold miss of -52.0 ps that the route did not show.  Such nets keep the
-# placement estimate: they are left out of the global route figures.
-utl::teeStringBegin
 estimate_parasitics -global_routing -spef_file $build/${eco_out}_routed.spef
-set messages [utl::teeStringEnd]
-set unreached {}
-set unreached_lines 0
-foreach line [split $messages \n] {
-  if {[string match *EST-0026* $line]} {
-    incr unreached_lines
-    foreach word [regexp -all -inline {[^\s,;:()]+} $line] {
-      if {[$block findNet [string trim $word "'\"."]] ne "NULL"} {
-        dict set unreached [string trim $word "'\"."] 1
-      }
-    }
-  }
-}
-stamp "$unreached_lines EST-0026 messages naming [dict size $unreached] nets, which keep the placement estimate"
-set listing [open $build/${eco_out}_unreached.txt w]
-foreach name [dict keys $unreached] {
-  puts $listing $name
-}
-close $listing
 estimate_parasitics -placement
 exec $::env(PYTHON_EXE) $flow_dir/spef_subset.py $build/${eco_out}_start.spef $build/${eco_out}_kept.spef \
   $build/${eco_out}_changed.txt >@ stdout 2>@ stderr
 foreach corner $::stage_corners {
-  exec $::env(PYTHON_EXE) $flow_dir/spef_subset.py $build/${eco_out}_routed_$corner.spef \
-    $build/${eco_out}_reached_$corner.spef $build/${eco_out}_unreached.txt >@ stdout 2>@ stderr
-  read_spef -corner $corner $build/${eco_out}_reached_$corner.spef
+  read_spef -corner $corner $build/${eco_out}_routed_$corner.spef
   read_spef -corner $corner $build/${eco_out}_kept.spef
 }
 stamp "changed nets on their global routes, every other net on the extraction"

@@ -49,47 +49,13 @@ proc legalize_new_cells {block cells} {
 # In an incremental window around the repair, the router stopped on route-2
 # when the repair removed a buffer and merged two nets' routes (GRT-0703: no
 # segment connects to the pin position).
-#
-# A net whose pins are the same as before, on cells that were only resized
-# or moved, keeps its guides of the snapshot where each of its pins still
-# lies under one of them: in eco-13 such nets got new guides, and the setup
-# paths that the first pass had mended by resizing (+12.1 ps on its figures)
-# were routed anew, to -74.8 ps (an OR3x1 on 22.9 fF).
-proc pins_under_guides {net guides} {
-  foreach iterm [$net getITerms] {
-    set pin [$iterm getBBox]
-    set under 0
-    foreach guide $guides {
-      lassign $guide layer via_layer x0 y0 x1 y1
-      if {[$pin xMax] >= $x0 && [$pin xMin] <= $x1 && [$pin yMax] >= $y0 && [$pin yMin] <= $y1} {
-        set under 1
-        break
-      }
-    }
-    if {!$under} {
-      return 0
-    }
-  }
-  return 1
-}
-
 proc guide_changed_nets {block snapshot report} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
   set_global_routing_layer_adjustment $::signal_layers 0.25
   global_route -congestion_report_file $report -allow_congestion
   set nets [changed_nets $block $snapshot touched]
-  set pins [dict get $snapshot pins]
-  set guides [dict get $snapshot guides]
-  set kept 0
-  dict for {name net} $nets {
-    if {[dict exists $pins $name] && [dict get $pins $name] eq [net_pins $net]
-        && [llength [dict get $guides $name]] > 0 && [pins_under_guides $net [dict get $guides $name]]} {
-      dict unset nets $name
-      incr kept
-    }
-  }
   set restored [restore_guides $block $snapshot $nets]
-  stamp "cells touched: $touched; [dict size $nets] nets with new guides, $restored with their guides of the snapshot, $kept of them on resized or moved cells with every pin under those guides"
+  stamp "cells touched: $touched; [dict size $nets] nets with new guides, $restored with their guides of the snapshot"
   return $nets
 }
 

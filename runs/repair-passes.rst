@@ -267,3 +267,77 @@ its console output before that:
      - open: setup at SS in ``func`` -74.8 ps, 137 of 39,831 endpoints, 3.555 ns in all; hold met (SS +27.1, TT +19.5, FF +1.7 ps); ``shift`` setup +4.93 ns
    * - electrical
      - open: 8 pins over the slew limit at SS (worst ``wire12492/A`` 621 ps, a repair buffer's input, then the scan input ``read_gather.bank[3].data[123]`` 533 ps), 3 at TT (472 ps), 1 at FF (402 ps); the output ``_099786_/Y`` (AOI21x1) at 25.4 to 25.6 fF against 23.04 fF at every corner and mode
+
+Resized cells' nets on their routed guides (``eco-14``)
+=======================================================
+
+Run ``eco-14``: ``make THREADS=8 route eco`` from an empty build folder at
+commit cf0743b.  The stages up to the route gave the figures of ``cts-7``,
+``grt-7`` and ``route-4`` to the digit (3,743 hold buffers at the tree;
+3,915 new, 195 resized and 2,934 moved cells and 90,552 restored guides at
+global route; 11,012 violations after the first detailed routing pass,
+setup -183.54 ps and hold -27.51 ps on the route's extraction), so the flow
+repeats at a fixed thread count.  The repair stage had two changes against
+``eco-13``:
+
+- a net on cells that were only resized or moved, with the same pins as
+  before, keeps its routed guides where each pin still lies under one of
+  them, and the second pass reads it on the route's extraction.  On the
+  ``grt-7`` database every pin of all 102,727 routed nets lies under its own
+  guides, so the test keeps what it should;
+- nets that the global route estimate names in EST-0026 (pins that their
+  routes, read back from the guides, do not reach) keep the placement
+  estimate in the second pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``eco-13``
+     - ``eco-14``
+   * - first pass (the same in both)
+     - 1,073 new, 120 resized cells
+     - 1,073 new, 120 resized cells
+   * - nets with new guides after the first pass
+     - 2,445
+     - 2,076 (369 resized cells' nets kept their guides)
+   * - second pass, read before its repair
+     - setup +12.1 ps, hold -52.0 ps
+     - setup -76.5 ps (TNS -2.75 ns), hold -52.0 ps; 1,001 EST-0026 messages naming 334 nets
+   * - second pass, repair
+     - 1 hold buffer
+     - 29 resized cells and 1 hold buffer; setup +10.1 ps on its figures
+   * - detailed route
+     - 0 violations, 1,103,255 um
+     - 0 violations
+   * - flow's extraction, setup at SS / hold
+     - -74.8 ps (TNS -3.56 ns) / +1.75 ps
+     - -86.7 ps (TNS -3.72 ns) / +3.68 ps
+   * - slew over 320 ps, capacitance over its limit (flow's extraction)
+     - (sign-off: 8 pins at SS, ``_099786_/Y``)
+     - 6 pins (``wire12492/A`` 628.9 ps, ``read_gather.bank[3].data[127]`` QN and the next SI 538.7 ps, three at 322 to 339 ps); ``_099786_/Y`` 25.8 fF against 23.04
+
+Read with the resized cells' nets on the extraction, the first pass's
+resizing, judged on placement estimates for the nets that it changed, had
+left setup at -76.5 ps, not at +12.1 ps: in ``eco-13`` the second pass read
+those nets on their new global routes, which read short.  The second pass
+then repaired to +10.1 ps on its figures, and the full detailed route again
+lost it: -86.7 ps.  Its worst path runs from ``read_gather.header_word[1]``
+through eleven buffers and gates to ``egress.first_beat[440]``, with an
+AO21x1 on 13.2 fF (206.7 ps of slew), launched 430.2 ps and captured
+390.1 ps after the clock edge: 40 ps of the miss is skew within ``clk``.
+The clock report gives gated registers 451.6 ps mean latency at SS (383.5
+to 538.9) and free ones 423.6 (398.6 to 512.4): 155.4 ps of skew.
+
+The same pins miss slew and capacitance as in ``eco-13``; they are on the
+route before the repair and the repair's slew pass, on the extraction, does
+not mend them.  Why it passes them over is not traced.
+
+Setup was 12 ps worse and hold 2 ps better than ``eco-13``: the change did
+not bring the stage's own figures closer to the routed ones, because the
+full detailed route, not the global route, is where the slack is lost.  Both
+changes were taken out again (the flow of ``eco-13`` stands); the report of
+slew and capacitance misses after the route stays.  The next step is the
+route itself: keep the routed wires of every net that the repair left
+alone, so that the extraction that the repair timed stays the routed one,
+and skew within ``clk``, which costs the worst paths 40 ps.
