@@ -177,9 +177,9 @@ it, and says what is still open.
        ``clk`` to ``lite_clk`` hold +11.4 ps at SS and +12.6 ps at FF, and
        ``lite_clk`` to ``clk`` hold +145.9 ps at SS and +7.7 ps at FF, with
        setup above +228 ps both ways; ``lite_clk`` routes 24 ps late at SS
-       and 24 ps early at FF against ``clk``.  Open: the block is not signed
-       off, and ``make paths`` stops in mode ``shift`` at its constraint
-       check.
+       and 24 ps early at FF against ``clk``.  On the ``eco-14`` database (``paths-3``)
+       ``clk`` to ``lite_clk`` reads setup +243.5 ps and hold +11.4 ps at SS,
+       +316.7 and +12.5 ps at FF.  Open: the block is not signed off.
    * - 12
      - A clear command arrives while records are in the dictionary pipeline.
        Clearing at once would leave the lookups of accepted records reading a

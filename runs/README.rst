@@ -783,3 +783,25 @@ column give the reports and the reasoning.
      - pass
      - 28,617
      - repair-passes
+   * - ``eco-14``
+     - cf0743b
+     - 3
+     - make route eco from an empty build folder: cts-7, grt-7 and route-4 repeated to the digit; the repair stage kept the routed guides of the resized cells' nets (369) and read them on the extraction; full detailed route 0 violations; own extraction; both changes taken out again (eae6de9)
+     - -86.7
+     - -3.72
+     - +3.68
+     - 0
+     - 0 (router)
+     - 28,617
+     - repair-passes
+   * - ``paths-3``
+     - cf0743b
+     - 3
+     - make paths on the eco-14 final database: func and shift at SS and FF, shift with scan_en free (5155a63)
+     - -86.7
+     - -
+     - +3.7 (FF)
+     - -
+     - -
+     - -
+     - repair-passes

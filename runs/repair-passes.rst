@@ -341,3 +341,32 @@ slew and capacitance misses after the route stays.  The next step is the
 route itself: keep the routed wires of every net that the repair left
 alone, so that the extraction that the repair timed stays the routed one,
 and skew within ``clk``, which costs the worst paths 40 ps.
+
+Paths on the ``eco-14`` database (``paths-3``)
+==============================================
+
+``make THREADS=3 -j2 paths`` on the ``eco-14`` final database, flow
+extraction, one corner a session.  Mode ``shift`` now runs: OpenSTA passes
+no clock edge through a clock gate whose test enable is held at 1, so the
+report leaves ``scan_en`` free with the budget of the other core inputs and
+reports the paths to the scan data inputs and scan outputs (on the placed
+design, holding the enable left 11,969 scan data inputs unconstrained).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - SS slack (ps)
+     - FF slack (ps)
+   * - ``func`` worst setup / hold
+     - -86.7 / +11.4
+     - +168.6 / +3.7
+   * - ``func`` ``clk`` to ``lite_clk``, setup / hold
+     - +243.5 / +11.4
+     - +316.7 / +12.5
+   * - ``shift`` to scan inputs and outputs, ``clk``: setup / hold
+     - +5,491.2 / +12.9
+     - +5,668.6 / +10.5
+   * - ``shift``, ``lite_clk``: setup / hold
+     - +4,763.5 / +38.3
+     - +4,836.7 / +14.6
