@@ -805,3 +805,14 @@ column give the reports and the reasoning.
      - -
      - -
      - repair-passes
+   * - ``signoff-eco-14``
+     - eae6de9 tree, eco-14 layout
+     - 3
+     - signoff run --only clocks,slack,electrical on the eco-14 layout: slack open (setup -86.7 ps at SS, 140 of 39,831 endpoints, 3.711 ns in all; hold met), electrical open (6 pins over the slew limit at SS, 3 at TT, 1 at FF; _099786_/Y 25.6 to 25.8 fF); clocks had not reported when the run was stopped
+     - -86.7
+     - -3.71
+     - met
+     - -
+     - -
+     - 28,617
+     - repair-passes

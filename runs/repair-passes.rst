@@ -370,3 +370,17 @@ design, holding the enable left 11,969 scan data inputs unconstrained).
    * - ``shift``, ``lite_clk``: setup / hold
      - +4,763.5 / +38.3
      - +4,836.7 / +14.6
+
+``signoff run signoff/hce.toml --only clocks,slack,electrical -j 8`` on the
+``eco-14`` layout (run ``signoff-eco-14``) gave, in its own lines::
+
+    OPEN  electrical   1 of 13 items passed, 2073 s
+            fail slew/func/SS: 6 pins over; worst wire12492/A 0.6289 ns (at most 0.32), read_gather.bank[3].data[123]$_DFF_P_/SI 0.5387 ns (at most 0.32)
+            fail capacitance/func/SS: 1 pins over; worst _099786_/Y 25.63 fF (at most 23.04)
+    OPEN  slack        35 of 36 items passed, 2075 s
+            fail setup/func/SS: -0.086722 ns (at least 0), read_gather.header_word[1]$_DFF_P_/QN to egress.first_beat[440]$_DFF_P_/D; 140 of 39831 endpoints miss, by 3.711 ns in all
+
+The sign-off's setup figure equals the flow's extraction to 0.1 ps.  The
+clock check had not reported after 40 minutes and the run was stopped, so
+clock skew and slew on the current layout are still not judged by the
+sign-off.
