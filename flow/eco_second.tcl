@@ -39,6 +39,7 @@ report_tns -min
 set snapshot [take_snapshot $block]
 repair_design -slew_margin 10 -cap_margin 10
 stamp "slew and capacitance repaired"
+buffer_weak_long_nets weak_${eco_out}_second 30 $snapshot
 buffer_limit_misses limit_${eco_out}_second
 repair_pass
 legalize_new_cells $block [dict get $snapshot cells]

@@ -127,3 +127,63 @@ proc buffer_limit_misses {prefix} {
   stamp "$buffered nets over the slew or capacitance limit buffered at their drivers"
   return $buffered
 }
+
+# Weak drivers on long nets that the slew repair made or changed.  On
+# clean-2 the one net over the slew limit at every corner was a scan flop's
+# QN (SDFHx1) to a wire buffer that the slew repair had put 67 um away: the
+# repair judged the new net on its placement estimate, and the detailed
+# route after it took a longer path (39.6 fF, 621 ps at the buffer's input at
+# SS).  Each such net whose driver is of size x1 or smaller and whose
+# farthest load lies more than the given distance away gets a buffer at its
+# driver, which then drives the long wire.  Nets that keep their extraction
+# are judged on it by the slew repair and are left alone (2,731 nets of weak
+# drivers on route-4 reach farther than 30 um, nearly all within the limits).
+proc buffer_weak_long_nets {prefix distance snapshot} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $distance]
+  set found {}
+  dict for {name net} [changed_nets $block $snapshot touched] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![regexp {x(1|p[0-9]+)_ASAP7_75t_} $master] || [regexp {^(ICG|TIE|fakeram)} $master]} {
+      continue
+    }
+    lassign [$driver getAvgXY] ok x0 y0
+    if {!$ok} {
+      continue
+    }
+    set far 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      if {$ok} {
+        set far [expr {max($far, abs($x - $x0) + abs($y - $y0))}]
+      }
+    }
+    if {$far > $limit} {
+      lappend found [list $name [[$driver getInst] getName] $master $far]
+    }
+  }
+  set buffered 0
+  foreach row $found {
+    lassign $row name inst_name master far
+    set inst [$block findInst $inst_name]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0] -net [get_nets $name] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${prefix}_$buffered -net_name ${prefix}_${buffered}_net
+    puts [format "eco: weak driver %s (%s) on net %s, farthest load %.1f um: BUFx4f at its output" \
+      $inst_name $master $name [ord::dbu_to_microns [expr {int($far)}]]]
+    incr buffered
+  }
+  stamp "$buffered new or changed nets of weak drivers longer than $distance um buffered at their drivers"
+  return $buffered
+}
