@@ -2,8 +2,9 @@ NUM_DICT ?= 3
 THREADS ?= 8
 # detailed routing runs alone on the machine's 15 cores, one left free
 ROUTE_THREADS ?= 14
-# the repair round whose routed database is finished and streamed
-LAST_ECO ?= eco
+# the round whose routed database is finished and streamed: the threshold
+# swap after the repair stage
+LAST_ECO ?= vt
 BUILD_DIR ?= build/hce
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 YOSYS ?= yosys
@@ -15,7 +16,7 @@ export NUM_DICT THREADS BUILD_DIR RTL_FILES LAST_ECO
 B := $(BUILD_DIR)
 SHARED := flow/setup.tcl
 
-.PHONY: clock-slew clock-leaves paths all synth floorplan pdn scan place cts grt route eco eco2 eco-bad gds signoff early count image image-route check-floorplan check-floorplan-bad scan-sim scan-sim-bad xprop xprop-bad check-final check-final-bad model clean FORCE
+.PHONY: clock-slew clock-leaves paths all synth floorplan pdn scan place cts grt route eco vt eco2 eco-bad gds signoff early count image image-route check-floorplan check-floorplan-bad scan-sim scan-sim-bad xprop xprop-bad check-final check-final-bad model clean FORCE
 all: gds
 
 synth: $(B)/synth.v
@@ -27,6 +28,7 @@ cts: $(B)/cts.odb
 grt: $(B)/grt.odb
 route: $(B)/route.odb
 eco: $(B)/eco.odb
+vt: $(B)/vt.odb
 eco2: $(B)/eco2.odb
 gds: $(B)/final.gds
 
@@ -105,6 +107,13 @@ $(B)/eco2.key: $(B)/eco2_place.odb flow/eco_route.tcl $(LATE) FORCE
 $(B)/eco2.odb: $(B)/eco2.key
 	ECO_OUT=eco2 THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(B)/eco2.log flow/eco_route.tcl > $(B)/eco2.out 2>&1
 
+# threshold swap on the repair stage's routed database: cells change flavour
+# in place, so no cell moves and no wire changes
+$(B)/vt.key: $(B)/eco.odb flow/vt_swap.tcl $(LATE) FORCE
+	$(call key)
+$(B)/vt.odb: $(B)/vt.key
+	$(OPENROAD) -log $(B)/vt.log flow/vt_swap.tcl > $(B)/vt.out 2>&1
+
 # the repair stage must stop when the extraction is not in force
 eco-bad: $(B)/route.odb
 	mkdir -p $(B)/eco_bad
@@ -180,9 +189,11 @@ check-final-bad: $(B)/final.gds
 	grep -q "FAIL SLVT share" $(B)/check_final_bad.log
 
 # the whole sign-off from a clean checkout, with the own scripts; every step
-# runs, and the target fails at the end if any of them failed
+# runs, and the target fails at the end if any of them failed.
+# SIGNOFF_ARGS=--record writes the record of main figures (runs/signoff.csv)
+SIGNOFF_ARGS ?=
 SIGNOFF_STEPS := \
-	"signoff run signoff/hce.toml -j $(THREADS)" \
+	"signoff run signoff/hce.toml -j $(THREADS) $(SIGNOFF_ARGS)" \
 	"tests/scan/run.sh $(B)/final.odb $(B)/scan_sim_final" \
 	"tests/scan/run.sh --cut $(B)/final.odb $(B)/scan_sim_final_cut; test \$$? -ne 0" \
 	"tests/xprop/run.sh $(B)/xprop" \
