@@ -1,7 +1,7 @@
 # Threshold swap on the routed database.  The kit's flavours of a cell share
 # one footprint and the same pin shapes (they differ only in the threshold
-# implant layers), so a cell given its SLVT flavour keeps every routed wire:
-# nothing is placed or routed again.  Two uses, in this order:
+# implant layers), so a cell given another flavour keeps every routed wire:
+# nothing is placed or routed again.  In this order:
 #
 # - registers on port paths whose clock arrives far from the mean of such
 #   registers get SLVT clock gates and leaf buffers above them, which bring
@@ -13,7 +13,11 @@
 #   hold.  Mode func times the scan data inputs for hold as well (scan_en
 #   held at 0 disables none of the SI checks) with the same hold uncertainty
 #   within clk as mode shift, so a register's hold slack here covers its
-#   scan path.
+#   scan path;
+# - pins over the slew or capacitance limit: the net's driver takes its SLVT
+#   flavour where hold allows;
+# - hold short of 2 ps after the detailed route: cells on the path take a
+#   slower flavour where setup keeps twice the setup margin.
 #
 # The stage then extracts again and stops if hold is missed at any corner.
 source [file dirname [info script]]/setup.tcl
@@ -64,6 +68,51 @@ proc slvt_twin {master_name} {
     return ""
   }
   return $twin
+}
+
+# the cells whose delay a path end's path holds: the launching register
+# (its clock-to-output delay) and the cell of each output pin after the
+# path's start, by name
+proc path_cells {end} {
+  set cells {}
+  set start_pin [get_property $end startpoint]
+  set launch [get_cells -quiet -of_objects $start_pin]
+  if {[llength $launch] == 1} {
+    lappend cells [get_full_name $launch]
+  }
+  set start [get_full_name $start_pin]
+  set past_start 0
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    if {!$past_start} {
+      if {[get_full_name $pin] eq $start} {
+        set past_start 1
+      }
+      continue
+    }
+    if {[get_property $pin direction] eq "output"} {
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {$name ni $cells && [[ord::get_db_block] findInst $name] ne "NULL"} {
+        lappend cells $name
+      }
+    }
+  }
+  return $cells
+}
+
+# the worst setup slack over every corner loaded at the cell's outputs
+proc cell_setup_slack {inst} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set slack [get_property [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
 }
 
 # the worst hold slack over every corner loaded at the cell's outputs, and
@@ -203,42 +252,14 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   set worst [get_property [lindex $ends 0] slack]
   set candidates [dict create]
   foreach end $ends {
-    set start [get_full_name [get_property $end startpoint]]
-    # the launching register, whose clock-to-output delay is on the path
-    set launch [get_cells -quiet -of_objects [get_property $end startpoint]]
-    if {[llength $launch] == 1} {
-      set inst [sta::sta_to_db_inst $launch]
-      set twin [slvt_twin [[$inst getMaster] getName]]
-      if {$twin ne "" && ![dict exists $refused [$inst getName]]} {
-        dict set candidates [$inst getName] $twin
-      }
-    }
-    set past_start 0
-    foreach point [get_property $end points] {
-      set pin [get_property $point pin]
-      set name [get_full_name $pin]
-      if {!$past_start} {
-        if {$name eq $start} {
-          set past_start 1
-        }
-        continue
-      }
-      if {[get_property $pin direction] ne "output"} {
-        continue
-      }
-      set inst_name [get_full_name [get_cells -of_objects $pin]]
+    foreach inst_name [path_cells $end] {
       if {[dict exists $candidates $inst_name] || [dict exists $refused $inst_name]} {
         continue
       }
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        continue
+      set twin [slvt_twin [[[$block findInst $inst_name] getMaster] getName]]
+      if {$twin ne ""} {
+        dict set candidates $inst_name $twin
       }
-      set twin [slvt_twin [[$inst getMaster] getName]]
-      if {$twin eq ""} {
-        continue
-      }
-      dict set candidates $inst_name $twin
     }
   }
   # registers only once no other cell on the failing paths is left: a
@@ -264,6 +285,88 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     break
   }
 }
+# Pins over the slew or capacitance limit: the net's driver takes its SLVT
+# flavour, whose stronger output mends a small overshoot (eco-16: one wire
+# buffer's input at 324.4 ps against 320), where hold allows.
+utl::redirectStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set text [utl::redirectStringEnd]
+set limit_drivers [dict create]
+foreach line [split $text "\n"] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} [string trim $line] -> name]} {
+    set pin [get_pins $name]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      dict set limit_drivers [get_full_name [get_cells -of_objects $driver]] $name
+    }
+  } elseif {[string match *VIOLATED* $line]} {
+    error "vt swap: unparsed limit report line: $line"
+  }
+}
+dict for {inst_name pin_name} $limit_drivers {
+  set inst [$block findInst $inst_name]
+  set twin [expr {$inst eq "NULL" ? "" : [slvt_twin [[$inst getMaster] getName]]}]
+  if {$twin eq ""} {
+    puts "vt swap: limit miss at $pin_name: its driver $inst_name has no SLVT flavour to take"
+  } elseif {[cell_hold_slack $inst] < $hold_margin} {
+    puts "vt swap: limit miss at $pin_name: its driver $inst_name keeps its flavour for hold"
+  } else {
+    lappend swapped [list $inst_name [[$inst getMaster] getName] $twin]
+    replace_cell $inst_name $twin
+    puts "vt swap: limit miss at $pin_name: its driver $inst_name to SLVT"
+  }
+}
+
+# Hold short of the margin after the detailed route: cells on the path take
+# a slower flavour (SLVT to LVT, LVT to RVT) where their setup slack at
+# every corner keeps the setup margin's double.
+set hold_target [expr {[info exists ::env(VT_HOLD_TARGET)] ? $::env(VT_HOLD_TARGET) : 2.0}]
+proc slower_twin {master_name} {
+  if {![regexp {^(.+)_ASAP7_75t_(L|SL)$} $master_name -> base flavour]} {
+    return ""
+  }
+  if {[regexp {^(DHL|DLL|ICG|TIE|FILLER|TAP|DECAP)} $base]} {
+    return ""
+  }
+  set twin ${base}_ASAP7_75t_[dict get {SL L L R} $flavour]
+  return [expr {[$::db findMaster $twin] eq "NULL" ? "" : $twin}]
+}
+set slowed {}
+for {set round 1} {$round <= $max_rounds} {incr round} {
+  set ends [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_target]
+  if {[llength $ends] == 0} {
+    puts "vt swap: hold round $round, no endpoint short of $hold_target ps"
+    break
+  }
+  set count 0
+  set kept 0
+  foreach end $ends {
+    foreach inst_name [path_cells $end] {
+      if {$inst_name in $slowed} {
+        continue
+      }
+      set inst [$block findInst $inst_name]
+      set twin [slower_twin [[$inst getMaster] getName]]
+      if {$twin eq ""} {
+        continue
+      }
+      if {[cell_setup_slack $inst] < 2.0 * $setup_margin} {
+        incr kept
+        continue
+      }
+      lappend swapped [list $inst_name [[$inst getMaster] getName] $twin]
+      lappend slowed $inst_name
+      replace_cell $inst_name $twin
+      incr count
+    }
+  }
+  puts [format "vt swap: hold round %d, %d endpoints short (worst %.2f ps), %d cells slowed, %d kept for setup" \
+    $round [llength $ends] [get_property [lindex $ends 0] slack] $count $kept]
+  if {$count == 0} {
+    break
+  }
+}
+
 corner_figures "swapped"
 
 # the swapped cells, written for the record
