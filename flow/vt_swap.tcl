@@ -72,13 +72,14 @@ proc slvt_twin {master_name} {
 
 # the cells whose delay a path end's path holds: the launching register
 # (its clock-to-output delay) and the cell of each output pin after the
-# path's start, by name
+# path's start, by their names in the database (the timer's names escape
+# the brackets of bus bits)
 proc path_cells {end} {
   set cells {}
   set start_pin [get_property $end startpoint]
   set launch [get_cells -quiet -of_objects $start_pin]
   if {[llength $launch] == 1} {
-    lappend cells [get_full_name $launch]
+    lappend cells [[sta::sta_to_db_inst $launch] getName]
   }
   set start [get_full_name $start_pin]
   set past_start 0
@@ -91,9 +92,9 @@ proc path_cells {end} {
       continue
     }
     if {[get_property $pin direction] eq "output"} {
-      set name [get_full_name [get_cells -of_objects $pin]]
-      if {$name ni $cells && [[ord::get_db_block] findInst $name] ne "NULL"} {
-        lappend cells $name
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$inst ne "NULL" && $inst ne "" && [$inst getName] ni $cells} {
+        lappend cells [$inst getName]
       }
     }
   }
@@ -297,7 +298,7 @@ foreach line [split $text "\n"] {
     set pin [get_pins $name]
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     if {[llength $driver] == 1} {
-      dict set limit_drivers [get_full_name [get_cells -of_objects $driver]] $name
+      dict set limit_drivers [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName] $name
     }
   } elseif {[string match *VIOLATED* $line]} {
     error "vt swap: unparsed limit report line: $line"
