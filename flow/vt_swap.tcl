@@ -339,30 +339,35 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     puts "vt swap: hold round $round, no endpoint short of $hold_target ps"
     break
   }
-  set count 0
-  set kept 0
+  # the paths are read before any cell changes: a change frees them
+  set worst [get_property [lindex $ends 0] slack]
+  set cells {}
   foreach end $ends {
     foreach inst_name [path_cells $end] {
-      if {$inst_name in $slowed} {
-        continue
+      if {$inst_name ni $slowed && $inst_name ni $cells} {
+        lappend cells $inst_name
       }
-      set inst [$block findInst $inst_name]
-      set twin [slower_twin [[$inst getMaster] getName]]
-      if {$twin eq ""} {
-        continue
-      }
-      if {[cell_setup_slack $inst] < 2.0 * $setup_margin} {
-        incr kept
-        continue
-      }
-      lappend swapped [list $inst_name [[$inst getMaster] getName] $twin]
-      lappend slowed $inst_name
-      replace_cell $inst_name $twin
-      incr count
     }
   }
+  set count 0
+  set kept 0
+  foreach inst_name $cells {
+    set inst [$block findInst $inst_name]
+    set twin [slower_twin [[$inst getMaster] getName]]
+    if {$twin eq ""} {
+      continue
+    }
+    if {[cell_setup_slack $inst] < 2.0 * $setup_margin} {
+      incr kept
+      continue
+    }
+    lappend swapped [list $inst_name [[$inst getMaster] getName] $twin]
+    lappend slowed $inst_name
+    replace_cell $inst_name $twin
+    incr count
+  }
   puts [format "vt swap: hold round %d, %d endpoints short (worst %.2f ps), %d cells slowed, %d kept for setup" \
-    $round [llength $ends] [get_property [lindex $ends 0] slack] $count $kept]
+    $round [llength $ends] $worst $count $kept]
   if {$count == 0} {
     break
   }
