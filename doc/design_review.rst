@@ -181,7 +181,12 @@ it, and says what is still open.
        setup above +228 ps both ways; ``lite_clk`` routes 24 ps late at SS
        and 24 ps early at FF against ``clk``.  On the ``eco-14`` database (``paths-3``)
        ``clk`` to ``lite_clk`` reads setup +243.5 ps and hold +11.4 ps at SS,
-       +316.7 and +12.5 ps at FF.  Open: the block is not signed off.
+       +316.7 and +12.5 ps at FF.  On the signed-off ``vt-2`` database
+       (``make paths``, flow extraction) ``clk`` to ``lite_clk`` reads setup
+       +245.6 ps and hold +10.2 ps at SS, +317.8 and +11.6 ps at FF, and
+       ``lite_clk`` to ``clk`` setup +218.7 ps and hold +147.5 ps at SS,
+       +388.4 and +21.7 ps at FF; ``signoff-vt-2`` timed these paths with
+       all others and passed.
    * - 12
      - A clear command arrives while records are in the dictionary pipeline.
        Clearing at once would leave the lookups of accepted records reading a

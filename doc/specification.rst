@@ -748,7 +748,9 @@ Both clock trees are built from the west entry.  The SRAM clock pins are taken
 off the tree before it is built and are hung on the register tree afterwards,
 at the buffers that drive the registers beside each macro.  A macro then sees
 the same clock arrival as its own capture and write registers and is not
-clocked early.  The two trees are balanced to the same insertion delay, so the
+clocked early.  A leaf buffer that drives a macro's clock pin (25 fF, the load
+of about 50 register clock pins) is a BUFx16f, which keeps the clock slew at
+its registers under 60 ps at TT.  The two trees are balanced to the same insertion delay, so the
 paths between ``lite_clk`` and ``clk`` (live map to core map, command pulses,
 status) see only the port skew and the mismatch of the trees.
 
@@ -799,7 +801,10 @@ The core period is 1,000 ps.  Setup uncertainty is 30 ps and hold uncertainty
 Ingress inputs have a 400 ps input delay, egress outputs a 500 ps output delay,
 and AXI4-Lite inputs and outputs 900 ps on the 2,000 ps ``lite_clk`` period.
 Every port except ``m_axis_tready`` has a register beside its pin.  SLVT cells
-are at most 28% of cells, and LVT is the main threshold.
+are at most 28% of cells, and LVT is the main threshold.  The last step on the
+routed layout changes threshold flavours only, which keeps every wire: cells on
+paths short of setup take SLVT, cells on paths short of hold a slower flavour,
+and the clock gate and buffers above a late port register SLVT.
 
 .. list-table:: Estimates at SS
    :header-rows: 1

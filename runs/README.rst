@@ -871,3 +871,47 @@ column give the reports and the reasoning.
      - pass
      - 28,617
      - release-1
+   * - ``vt-1``
+     - 8cacbe8 stage on the ``clean-2`` repair database (2996661)
+     - 3
+     - threshold swap stage (trials ``vttest`` to ``vttest4``, the last at 8cacbe8): port registers on clk spread from 73.5 to 46.2 ps on the stage's derated figures with five clock cells SLVT; setup from -82.13 to +6.38 ps at SS with 1,022 cells swapped, hold unchanged; not signed off
+     - +6.4
+     - 0
+     - +5.72
+     - -
+     - -
+     - 28,617
+     - threshold-swap
+   * - ``eco-16``
+     - 505761e, on the ``clean-2`` route database
+     - 3
+     - repair stage with the memory clock leaves as BUFx16f and buffers at weak drivers of new nets longer than 30 um (617 new, 125 resized in the first pass, 46 hold buffers in the second); full detailed route 0 violations, 1,101,711 um; one pin at 324.4 ps of slew
+     - -83.6
+     - -4.88
+     - -3.17 (FF)
+     - 0
+     - 0 (router)
+     - 28,591
+     - threshold-swap
+   * - ``vt-2``
+     - 912fcdb stage on ``eco-16``
+     - 3
+     - threshold swap: five clock cells above a late port register, 1,083 cells to SLVT on setup paths and one limit driver, 19 cells to RVT on hold paths; no wire changed; SLVT 9.8%
+     - +6.0
+     - 0
+     - +2.23 (FF)
+     - -
+     - 0 (router)
+     - 28,591
+     - threshold-swap
+   * - ``signoff-vt-2``
+     - 29f9c1a, ``vt-2`` layout
+     - 3
+     - signoff run -j 8 --record: SIGNOFF PASS, 28 passed, record written (runs/signoff.csv); port register skew 46.9 ps at FF, clock slew 58.0 ps at TT, drop 1.37%, power 105.8 mW; the own steps of make signoff on the same database passed, run one by one
+     - +6.0
+     - 0
+     - +2.2 (FF)
+     - -
+     - pass
+     - 28,591
+     - threshold-swap
