@@ -197,11 +197,15 @@ check-final-bad: $(B)/final.gds
 	grep -q "FAIL SLVT share" $(B)/check_final_bad.log
 
 # the whole sign-off from a clean checkout, with the own scripts; every step
-# runs, and the target fails at the end if any of them failed.
+# runs, and the target fails at the end if any of them failed.  The sign-off
+# command runs in the background (its output in $(B)/signoff_run.out, printed
+# when it ends) while the own steps, which read only the flow's build folder,
+# run one after another beside it: in release 2.0's clean run the command
+# took 112 minutes and the own steps after it 51.
 # SIGNOFF_ARGS=--record writes the record of main figures (runs/signoff.csv)
 SIGNOFF_ARGS ?=
+SIGNOFF_RUN ?= signoff run signoff/hce.toml -j $(THREADS) $(SIGNOFF_ARGS)
 SIGNOFF_STEPS := \
-	"signoff run signoff/hce.toml -j $(THREADS) $(SIGNOFF_ARGS)" \
 	"tests/scan/run.sh $(B)/final.odb $(B)/scan_sim_final" \
 	"tests/scan/run.sh --cut $(B)/final.odb $(B)/scan_sim_final_cut; test \$$? -ne 0" \
 	"tests/xprop/run.sh $(B)/xprop" \
@@ -216,10 +220,16 @@ SIGNOFF_STEPS := \
 	"$(MAKE) accept-bad" \
 	"$(MAKE) paths"
 signoff: $(B)/final.gds
-	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	@failed=0; \
+	echo "== $(SIGNOFF_RUN) (in the background)"; \
+	sh -c "$(SIGNOFF_RUN)" > $(B)/signoff_run.out 2>&1 & run=$$!; \
+	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
 	  if ! sh -c "$$step"; then echo "== FAILED: $$step"; failed=$$((failed + 1)); fi; \
 	done; \
+	if wait $$run; then status=0; else status=$$?; fi; \
+	echo "== $(SIGNOFF_RUN), exit $$status:"; cat $(B)/signoff_run.out; \
+	if test $$status -ne 0; then echo "== FAILED: $(SIGNOFF_RUN)"; failed=$$((failed + 1)); fi; \
 	echo "== make signoff: $$failed step(s) failed"; test $$failed -eq 0
 
 # clock pin slew at TT grouped by leaf cell, from a layout and its TT

@@ -1080,3 +1080,14 @@ column give the reports and the reasoning.
      - -
      - -
      - repair-routing
+   * - ``eco-x1``
+     - 10f2f47 with a detailed route of the listed nets only, the kept nets without guides
+     - 3
+     - detailed route of eco-f1's repair at 4 threads, beside route-g1: the wires of the 1,446 nets that the three passes listed removed (764 had wires), 96,422 nets' wires kept and their 977,846 guides removed; pin access 24 minutes; memory 18 GB early in the first pass (the full route beside it: 13.6 GB at 20%), stopped; the repair stage keeps its full route
+     - -
+     - -
+     - -
+     - -
+     - stopped
+     - -
+     - repair-routing

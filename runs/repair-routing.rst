@@ -54,6 +54,23 @@ or worse (``eco-9`` and ``eco-11``: crashes).  The repair stage therefore
 still removes every signal wire and routes the design again; its guides keep
 every unchanged net on the route that the repair timed.
 
+Run ``eco-x1`` tried one cause of that.  The router reads a net that keeps
+its wires as routed and leaves it alone in its first three passes, but track
+assignment still worked through every guide of the design in ``eco-c1``
+(477,570 vertical and 356,535 horizontal wires, as many as a full route).
+``eco-x1`` took ``eco-f1``'s repaired database (attempt B's tree) at 4
+threads, removed the wires of the 1,446 nets that the three passes listed
+(764 had wires, the rest were new), kept the wires of the other 96,422 nets
+and removed their 977,846 guides, so that only the listed nets had guides
+(28,950).  Track assignment then handled 12,755 and 9,542 wires.  Pin access
+took 24 minutes (the route stage of ``grt-g1`` ran beside it at 14 threads),
+and in the first pass the router's memory rose to 10.3 GB at 10% and 18 GB
+soon after, against 9.2 GB and 13.6 GB for the full route at 14 threads
+beside it.  It was stopped at 18 GB, so as not to put that route at risk; its
+violation count was not read.  The guides of the kept nets are therefore not
+the cause, and the repair stage keeps its full detailed route, for the
+reasons of ``eco-c1`` and ``eco-x1``.
+
 Mode shift in the repair stage
 ==============================
 
