@@ -1091,3 +1091,14 @@ column give the reports and the reasoning.
      - stopped
      - -
      - repair-routing
+   * - ``route-g1``
+     - 10f2f47 (the flow with attempt C's tree), grt-g1
+     - 3
+     - detailed route at 14 threads, 65 minutes, 0 violations after 10 passes, 1,040,714 um, 21.5 GB peak: skew within clk 65.0 ps at SS and 35.8 at FF, registers 321.5 to 386.5 ps, lite_clk 35.3 ps early at SS and 23.1 at FF on the flow's extraction
+     - -32.4
+     - 0.55
+     - -12.5
+     - 0
+     - 0 violations
+     - -
+     - tree-2

@@ -316,6 +316,48 @@ closes the gap: on ``route-f1`` one BUFx2 stage at the port brought it to
 6.8 ps early at SS and 9.4 ps at FF (``eco-f1``).  The chain's target on the
 tree stage's estimate should allow for that shift; it does not yet.
 
+Routed, attempt C's tree
+========================
+
+Run ``route-g1`` routed ``grt-g1`` at 14 threads, the flow's setting (65
+minutes of detailed routing, 79 for the stage with its extraction and
+reports; 0 violations after 10 passes, 1,040,714 um of wire, 21.5 GB at its
+peak).  ``eco-x1`` ran beside it at 4 threads for 34 of those minutes.  On
+the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``grt-g1`` (guides)
+     - ``route-g1``
+   * - setup / hold (ps)
+     - +21.8 / +4.1
+     - -32.4 / -12.5 (TNS -0.55 and -0.19 ns)
+   * - skew within ``clk``, SS / FF (ps)
+     - 59.4 / 33.7
+     - 65.0 / 35.8
+   * - ``clk`` at SS, min / mean / max (ps)
+     - 334.6 / 359.1 / 394.0
+     - 321.5 / 352.8 / 386.5
+   * - ``lite_clk`` mean at SS / FF against ``clk`` (ps)
+     - +2.9 / -2.1
+     - -35.3 / -23.1
+   * - wire (um)
+     - 1,222,208 (global route)
+     - 1,040,714
+
+Routing moved the tree 6 to 13 ps earlier and widened the skew by 5.6 ps at
+SS.  ``make clock-leaves`` on the routed database: the leaf cells' input
+arrivals span 290.6 to 334.2 ps (gated leaves) and 291.0 to 333.8 ps (free
+leaves), and their cell delays 24.5 to 49.2 ps.  The earliest leaf is bank
+5's capture gate, fed by the south band's feed chain and channel buffer
+(``clkbuf_band_48`` at 290.4 ps); the latest is an egress FIFO gate at
+(312.6, 96.7) um in the east of the north band, below five tree levels and
+a leaf buffer (334.2 ps).  As on ``route-f1``, the ``lite_clk`` chain routed faster than
+its estimate (35.3 ps early at SS, 23.1 at FF), which the repair stage's
+delay stage takes up.
+
 What limits the skew
 ====================
 
