@@ -16,7 +16,7 @@ export NUM_DICT THREADS BUILD_DIR RTL_FILES LAST_ECO
 B := $(BUILD_DIR)
 SHARED := flow/setup.tcl
 
-.PHONY: clock-slew clock-leaves hold-classes paths all synth floorplan pdn scan place cts grt route eco vt eco2 eco-bad gds signoff early count image image-route image-clock check-floorplan check-floorplan-bad scan-sim scan-sim-bad xprop xprop-bad check-final check-final-bad model clean FORCE
+.PHONY: release-figures clock-slew clock-leaves hold-classes paths all synth floorplan pdn scan place cts grt route eco vt eco2 eco-bad gds signoff early count image image-route image-clock check-floorplan check-floorplan-bad scan-sim scan-sim-bad xprop xprop-bad check-final check-final-bad model clean FORCE
 all: gds
 
 synth: $(B)/synth.v
@@ -264,6 +264,12 @@ hold-classes:
 	  $(OPENROAD) -log $(B)/hold_classes.log flow/hold_classes.tcl > $(B)/hold_classes.out 2>&1 || \
 	  { grep '^Error' $(B)/hold_classes.out; exit 1; }
 	cat $(B)/hold_classes.rpt
+
+# figures of the last stage's layout and its sign-off, one a line, for the
+# release table (clock report, own final check, sign-off report, stage
+# times); it judges nothing and stops on a missing file or figure
+release-figures:
+	python3 flow/release_figures.py $(B) build/signoff/hce $(LAST_ECO)
 
 include flow/handoff.mk
 
