@@ -111,7 +111,7 @@ $(B)/eco2.odb: $(B)/eco2.key
 
 # threshold swap on the repair stage's routed database: cells change flavour
 # in place, so no cell moves and no wire changes
-$(B)/vt.key: $(B)/eco.odb flow/vt_swap.tcl flow/shift_check.tcl $(LATE) FORCE
+$(B)/vt.key: $(B)/eco.odb flow/vt_swap.tcl flow/clock_vt.tcl flow/shift_check.tcl $(LATE) FORCE
 	$(call key)
 $(B)/vt.odb: $(B)/vt.key
 	$(OPENROAD) -log $(B)/vt.log flow/vt_swap.tcl > $(B)/vt.out 2>&1

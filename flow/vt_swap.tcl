@@ -3,6 +3,9 @@
 # implant layers), so a cell given another flavour keeps every routed wire:
 # nothing is placed or routed again.  In this order:
 #
+# - the clock tree's cells take faster or slower flavours where that narrows
+#   the skew within clk at SS and brings lite_clk's mean arrival to clk's
+#   (flow/clock_vt.tcl);
 # - registers on port paths whose clock arrives far from the mean of such
 #   registers get SLVT clock gates and leaf buffers above them, which bring
 #   their clock earlier;
@@ -137,6 +140,7 @@ set swapped {}
 proc mean_of {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
+source $flow_dir/clock_vt.tcl
 
 # Registers on port paths, by clock: each register whose data input an input
 # port reaches, or whose output reaches an output port.  The clock ports and
