@@ -202,7 +202,8 @@ check-final-bad: $(B)/final.gds
 # when it ends) while the own steps, which read only the flow's build folder,
 # run one after another beside it: in release 2.0's clean run the command
 # took 112 minutes and the own steps after it 51.
-# SIGNOFF_ARGS=--record writes the record of main figures (runs/signoff.csv)
+# SIGNOFF_ARGS=--record writes the record of main figures (runs/signoff.csv);
+# it takes a run of its own, since --release compares with the record
 SIGNOFF_ARGS ?=
 SIGNOFF_RUN ?= signoff run signoff/hce.toml -j $(THREADS) $(SIGNOFF_ARGS)
 SIGNOFF_STEPS := \

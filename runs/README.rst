@@ -1102,3 +1102,58 @@ column give the reports and the reasoning.
      - 0 violations
      - -
      - tree-2
+   * - ``eco-g1``
+     - 10f2f47, route-g1
+     - 3
+     - repair stage: lite_clk delay stage (BUFx2), 314 new and 147 resized cells in the first pass (75 hold buffers), 3 hold buffers in the second, 1 in the shift pass (901, 70 and 18 nets with new guides); full detailed route at 14 threads, 67 minutes, 0 violations after 13 passes, 1,041,302 um; skew within clk 68.4 ps at SS, lite_clk 9.6 / 12.7 ps early at SS / FF
+     - -7.4
+     - 0.013
+     - +6.2
+     - 0
+     - 0 violations
+     - -
+     - flow-2-1
+   * - ``vt-g1``
+     - 10f2f47, eco-g1
+     - 3
+     - threshold swap: 127 cells, SLVT 9.3%; shift check met; stream; the own steps of make signoff beside the command (41 minutes), each passed
+     - +22.1
+     - 0
+     - +6.2
+     - -
+     - -
+     - 14,510 (own final check)
+     - flow-2-1
+   * - ``signoff-g1``
+     - 12ca6f7, vt-g1
+     - 3
+     - make signoff SIGNOFF_ARGS="--release --record": the command stopped at once (SIGNOFF ERROR: --record takes a run of its own)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - flow-2-1
+   * - ``vt-c1``
+     - c01e9e3 (threshold swap with the clock balance step), eco-g1's database, 6 threads
+     - 3
+     - 26 clock cells changed for skew, 3 for lite_clk, 177 cells in all: skew within clk 49.4 ps at SS and 31.2 at FF, registers 335.9 to 385.3 ps, lite_clk +7.9 / -7.9 ps at SS / FF; SLVT 9.3%; shift check met; stream
+     - +22.1
+     - 0
+     - +6.2
+     - -
+     - -
+     - 14,510 (own final check)
+     - flow-2-1
+   * - ``hold-classes-c1``
+     - c01e9e3, vt-c1
+     - 3
+     - hold buffers by class: 1,691 in all (716 at bank inputs, 551 at input ports, 289 between registers of one clock)
+     - -
+     - -
+     - +6.1 (FF)
+     - -
+     - -
+     - -
+     - hold-buffers

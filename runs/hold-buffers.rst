@@ -160,3 +160,66 @@ than without them.  The flow now repairs hold first at the global route
 stage, with a 10 ps margin, which covers the 6 ps that hold lost from
 ``grt-6`` to ``route-3``.  The repair stage on the routed database keeps its
 10 ps margin.
+
+Hold buffers of the 2.1 flow by class
+=====================================
+
+Run ``hold-classes-c1``: ``flow/hold_classes.tcl`` (as ``make
+hold-classes``, at 2 threads) on ``vt-c1``'s stream and the threshold swap's
+extraction.  1,691 hold buffers in all, against 7,194 in release 2.0: 1,572
+from the global route stage (``grt-g1``) and the rest from the repair
+stage's passes (``eco-g1``: 75, 3 and 1 in the pass reports).  40 feed more
+than one class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Hold buffers (2.0)
+     - Endpoints
+     - Worst hold slack at FF (ps)
+     - Skew at FF, median (min, max) (ps)
+   * - memory inputs, banks
+     - 716 (2,872)
+     - 748
+     - +6.1
+     - 7.5 (-20.1, 29.7)
+   * - memory inputs, dictionary ways
+     - 64 (393)
+     - 79
+     - +29.5
+     - -5.4 (-22.6, 12.7)
+   * - ``lite_clk`` to ``clk``
+     - 57 (166)
+     - 55
+     - +23.4
+     - 4.7 (-7.3, 11.5)
+   * - ``clk`` to ``lite_clk``
+     - 13 (16)
+     - 13
+     - +40.4
+     - -10.6 (-15.1, -8.6)
+   * - input ports to registers
+     - 551 (1,420)
+     - 584
+     - +22.4
+     - 28.6 (18.8, 37.7)
+   * - registers to scan data inputs, one clock
+     - 57 (1,385)
+     - 57
+     - +37.2
+     - 7.6 (-8.2, 22.1)
+   * - registers to functional data inputs, one clock
+     - 232 (941)
+     - 656
+     - +31.5
+     - 1.9 (-13.7, 27.2)
+   * - other (an input to a scan enable pin, ``hold7267``)
+     - 1 (1, another path)
+     - 0
+     - -
+     - -
+
+The short register-to-register classes fell most (2,326 to 289), as the
+tree's skew did; the memory inputs and the input ports keep most of the
+rest, where the memories' hold need and the port budgets set the delay.
