@@ -1157,3 +1157,25 @@ column give the reports and the reasoning.
      - -
      - -
      - hold-buffers
+   * - ``signoff-c1``
+     - c01e9e3, vt-c1
+     - 3
+     - signoff run --only clocks,slack,electrical at 4 cores: slack and electrical passed; stopped before the clocks check ended, for signoff-c2
+     - +22.1
+     - -
+     - +6.1 (FF)
+     - -
+     - -
+     - -
+     - flow-2-1
+   * - ``signoff-c2``
+     - c01e9e3, vt-c1
+     - 3
+     - signoff run -j 11 --record: 21 checks passed (among them drc, lvs, equiv, power, electrical, parasitics, slack, corners); stopped unfinished at the end of the working session with clocks, drop and routing still running; no record written
+     - +22.1
+     - 0
+     - +6.1 (FF)
+     - -
+     - 0 (113 windows)
+     - -
+     - flow-2-1

@@ -125,3 +125,16 @@ views``, ``make accept`` (all passed) and its bad cases; ``make paths``
 ``signoff-c1``, the clock, slack and electrical checks on ``vt-c1``'s stream
 at 4 threads, passed slack (36 of 36 items) and electrical (13 of 13); it
 was stopped before its clocks check ended, for ``signoff-c2``.
+
+``signoff-c2`` was ``signoff run signoff/hce.toml -j 11 --record`` on
+``vt-c1``'s stream (from 00:08).  These checks passed: lock, size, design,
+structure, bench, coverage, equiv, gatesim, mutants, placement, grid, lvs,
+crossings, rtl, drc (0 violations on 113 of 561 windows), power, macros,
+electrical, parasitics, slack (36 of 36 items) and corners; frozen, rebuilt
+and antenna were not applicable.  Its timing reports give, in ps, setup /
+hold: ``func`` +22.1 / +22.8 at SS, +119.1 / +12.6 at TT, +171.2 / +6.1 at
+FF; ``shift`` +4,920.9 / +22.8, +4,932.3 / +12.6, +4,941.4 / +6.1.  Its
+clock, drop and routing checks were still running when it was stopped at
+the end of the working session, so it wrote no verdict, no figures and no
+record: its clock timing audits ran one at a time, over 20 minutes each.
+``runs/signoff.csv`` therefore still holds release 2.0's figures.
