@@ -1171,7 +1171,7 @@ column give the reports and the reasoning.
    * - ``signoff-c2``
      - c01e9e3, vt-c1
      - 3
-     - signoff run -j 11 --record: 21 checks passed (among them drc, lvs, equiv, power, electrical, parasitics, slack, corners); stopped unfinished at the end of the working session with clocks, drop and routing still running; no record written
+     - signoff run -j 11 --record: 22 checks passed (among them drc, lvs, equiv, power, ir, electrical, parasitics, slack, corners); stopped unfinished after 101 minutes at the end of the working session with clocks and routing still running; no record written
      - +22.1
      - 0
      - +6.1 (FF)

@@ -130,11 +130,12 @@ was stopped before its clocks check ended, for ``signoff-c2``.
 ``vt-c1``'s stream (from 00:08).  These checks passed: lock, size, design,
 structure, bench, coverage, equiv, gatesim, mutants, placement, grid, lvs,
 crossings, rtl, drc (0 violations on 113 of 561 windows), power, macros,
-electrical, parasitics, slack (36 of 36 items) and corners; frozen, rebuilt
+electrical, parasitics, slack (36 of 36 items), corners and ir (drop);
+frozen, rebuilt
 and antenna were not applicable.  Its timing reports give, in ps, setup /
 hold: ``func`` +22.1 / +22.8 at SS, +119.1 / +12.6 at TT, +171.2 / +6.1 at
 FF; ``shift`` +4,920.9 / +22.8, +4,932.3 / +12.6, +4,941.4 / +6.1.  Its
-clock, drop and routing checks were still running when it was stopped at
+clock and routing checks were still running when it was stopped at
 the end of the working session, so it wrote no verdict, no figures and no
 record: its clock timing audits ran one at a time, over 20 minutes each.
 ``runs/signoff.csv`` therefore still holds release 2.0's figures.
