@@ -204,8 +204,12 @@ check-final-bad: $(B)/final.gds
 # took 112 minutes and the own steps after it 51.
 # SIGNOFF_ARGS=--record writes the record of main figures (runs/signoff.csv);
 # it takes a run of its own, since --release compares with the record
+# the sign-off command's parallel jobs.  In release 2.0's run at 8 jobs the
+# routing check's tile runs began up to 38 minutes after their scripts were
+# written; signoff-c2 at 11 jobs took 13 to 16 GB
+SIGNOFF_JOBS ?= 12
 SIGNOFF_ARGS ?=
-SIGNOFF_RUN ?= signoff run signoff/hce.toml -j $(THREADS) $(SIGNOFF_ARGS)
+SIGNOFF_RUN ?= signoff run signoff/hce.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 SIGNOFF_STEPS := \
 	"tests/scan/run.sh $(B)/final.odb $(B)/scan_sim_final" \
 	"tests/scan/run.sh --cut $(B)/final.odb $(B)/scan_sim_final_cut; test \$$? -ne 0" \
