@@ -1179,3 +1179,25 @@ column give the reports and the reasoning.
      - 0 (113 windows)
      - -
      - flow-2-1
+   * - ``hold-count-1``
+     - 12ca6f7, eco-g1's build
+     - 3
+     - cells named hold in each database: 1,572 after global and detailed route, 1,647, 1,682 and 1,691 after the three repair passes, 1,691 streamed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - hold-buffers
+   * - ``signoff-rec-1``
+     - 71ed1c5, vt-c1
+     - 3
+     - signoff run --only placement,routing,power,slack,constrained,exceptions,clocks,electrical --record: 8 checks passed, runs/signoff.csv renewed (cell area 14,509.9 um², wire 1,041,302 um, power 104.76 mW); clock slew 52.9 ps at TT, port register skew 14.8 ps
+     - +22.1
+     - 0
+     - +6.1 (FF)
+     - -
+     - 0 (router)
+     - 14,510
+     - flow-2-1

@@ -139,3 +139,49 @@ clock and routing checks were still running when it was stopped at
 the end of the working session, so it wrote no verdict, no figures and no
 record: its clock timing audits ran one at a time, over 20 minutes each.
 ``runs/signoff.csv`` therefore still holds release 2.0's figures.
+
+The record, ``signoff-rec-1``
+=============================
+
+``signoff run signoff/hce.toml -j 6 --only
+placement,routing,power,slack,constrained,exceptions,clocks,electrical
+--record --out build/sig-rec`` on ``vt-c1``'s stream (71ed1c5's sign-off
+configuration, in the scratch clone), from 02:15 to 03:58, beside the first
+stages of the clean run ``clean-4``.  With ``--only`` the record check
+renews the figures of the checks that ran::
+
+    PASS  placement    4 of 4 items passed, 129 s
+    PASS  power        4 of 4 items passed, 1599 s
+    PASS  electrical   13 of 13 items passed, 2525 s
+    PASS  slack        36 of 36 items passed, 2529 s
+    PASS  exceptions   3 of 3 items passed, 5323 s
+    PASS  constrained  19 of 19 items passed, 5324 s
+    PASS  clocks       16 of 16 items passed, 5325 s
+    PASS  routing      6 of 6 items passed, 6184 s
+    N/A   record       11 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PARTIAL hce (not signed off): 8 passed; not applicable: record; ...
+
+``runs/signoff.csv`` is the file that this run wrote.  Against release
+2.0's record: cell area 14,509.9 um² (14,890.9), wire 1,041,302 um
+(1,101,711), power 104.76 mW (105.83), setup +22.1 ps (+6.0), hold +6.1 ps
+(+2.2); die, core, endpoints (80,802) and exceptions (2) unchanged.  The
+other recorded figures (bench, synthesized cells, aspect) are from checks
+that did not run and stay as release 2.0 wrote them; the function and the
+synthesized netlist are the same (its digest equals release 2.0's).
+
+Its clock check gives the figures that ``signoff-c2`` did not reach:
+
+- clock slew at TT 52.9 ps (limit 60, target 55), at
+  ``bank[0].ram.write_data[59]``'s register, 0 of 18,689 pins over;
+- port register skew on ``clk`` 14.8, 13.0 and 13.2 ps at SS, TT and FF
+  (limit 50, target 40); on ``lite_clk`` 7.0, 5.6 and 4.9 ps;
+- the command's own skew figure 43.9 ps and latency 339.2 ps; mean
+  arrival of ``clk`` 330.5, 257.9 and 217.0 ps at SS, TT and FF, of
+  ``lite_clk`` 339.2, 255.1 and 208.3 ps (``lite_clk`` +8.7 ps at SS and
+  -8.7 ps at FF against ``clk``, on the command's means);
+- power 104.8 mW at TT in the workload, 69.8 mW of it the memories' stated
+  figures, 10.1 mW in the clock network (release 2.0: 10.1).
+
+The routing check's tile runs began after the clock check's timing audits,
+which ran one at a time, each over 20 minutes: the first tile's script was
+written at 02:18 and its run began at 02:57.

@@ -167,9 +167,18 @@ Hold buffers of the 2.1 flow by class
 Run ``hold-classes-c1``: ``flow/hold_classes.tcl`` (as ``make
 hold-classes``, at 2 threads) on ``vt-c1``'s stream and the threshold swap's
 extraction.  1,691 hold buffers in all, against 7,194 in release 2.0: 1,572
-from the global route stage (``grt-g1``) and the rest from the repair
-stage's passes (``eco-g1``: 75, 3 and 1 in the pass reports).  40 feed more
-than one class.
+from the global route stage (``grt-g1``) and 119 from the repair stage's
+passes (``eco-g1``).  40 feed more than one class, and each is counted once,
+in the class that ranks first.
+
+The pass reports of ``eco-g1`` give 75, 3 and 1 hold buffers, 79 in all.
+Run ``hold-count-1`` counted the cells that the tools name ``hold`` and a
+number (as the flow's clock report does) in each database of that build:
+1,572 after global route and after detailed route, 1,647 after the first
+pass, 1,682 after the second and 1,691 after the ``shift`` pass and in the
+streamed layout.  The second and ``shift`` passes add 35 and 9 such cells,
+which are the new cells in their own counts, where the repair command's
+message gives 3 and 1 hold buffers; the first pass's 75 agree.
 
 .. list-table::
    :header-rows: 1
