@@ -1201,3 +1201,36 @@ column give the reports and the reasoning.
      - 0 (router)
      - 14,510
      - flow-2-1
+   * - ``clean-4``
+     - 71ed1c5 fast-forwarded to fa00a4e
+     - 3
+     - make THREADS=8 SIGNOFF_ARGS=--release signoff from a clean clone, empty build folder and HOME: every stage repeated the scratch runs' reports (grt-g1, route-g1, eco-g1, vt-c1); every own step of make signoff passed; the target failed on the sign-off command (350.2 minutes)
+     - +22.1
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0 (router)
+     - 14,510
+     - release-2-1
+   * - ``signoff-clean-4``
+     - fa00a4e
+     - 3
+     - signoff run -j 12 --release: SIGNOFF FAIL, 28 passed, failed: mutants (the bench did not start: Text file busy); record 18 of 18 passed; clock slew 52.9 ps, port register skew 14.8 ps, power 104.8 mW
+     - +22.1
+     - 0
+     - +6.1 (FF)
+     - -
+     - 0 (113 windows)
+     - 14,509.9
+     - release-2-1
+   * - ``signoff-mut-1``
+     - fa00a4e, clean-4's build
+     - 3
+     - signoff run -j 12 --only mutants: passed, 2 of 2 items (279 s)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release-2-1

@@ -1,0 +1,159 @@
+===================================================
+Release 2.1: clean run, sign-off failed on mutants
+===================================================
+
+Run ``clean-4``: ``make THREADS=8 SIGNOFF_ARGS=--release signoff`` from a
+clean clone of 71ed1c5, with an empty build folder and an empty HOME,
+started at 02:15 and through the sign-off command at 08:05 (350.2 minutes;
+its sign-off
+``signoff-clean-4``, ``signoff run signoff/hce.toml -j 12 --release``).
+
+At 04:00, while the detailed route stage ran, the clone was fast-forwarded
+to fa00a4e, which writes ``runs/signoff.csv`` anew from ``signoff-rec-1``
+and changes only the README and records under ``runs/``.  No stage reads
+those files; the make targets and the stage keys (the digests of each
+stage's inputs) are the same at both commits.  So the stages ran from
+files that are byte for byte those of fa00a4e, and the sign-off command ran
+in a clean checkout of fa00a4e, whose record it compared.  Release 2.1 is
+fa00a4e.  ``signoff/pending`` is empty at that commit.  The run is not a
+sign-off: the command failed on its mutants check, which did not start its
+bench (below).
+
+Stages
+======
+
+Each stage's reports repeated those of the scratch runs of the same scripts
+(``runs/flow-2-1.rst``), byte for byte, where the tree and global route
+stages ran at 4 threads and the threshold swap at 6; here every stage ran at
+8 threads and detailed routing at 14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (ended at), minutes
+     - Figures of ``clean-4``
+     - Repeats
+   * - synthesis (02:17), 2.4
+     - the same netlist, byte for byte, as release 2.0's
+     - ``clean-3``
+   * - floorplan, grid, scan swap, placement (02:24), 8.7
+     - the same floorplan, grid and scan databases, byte for byte, and the
+       same placement log (the placed database differs in bytes)
+     - ``grt-g1``'s build
+   * - tree (02:47), 23.3; global route (03:03), 15.6
+     - the same logs and reports (the databases differ in bytes): 298
+       clock buffers, 1,572 hold buffers at
+       global route, setup +21.8 ps and hold +4.1 ps on the guides, no
+       overflow
+     - ``grt-g1``
+   * - detailed route (04:26), 85.7
+     - the same clock, timing and antenna reports: setup -32.4 ps, hold
+       -12.5 ps extracted
+     - ``route-g1``
+   * - repair passes (04:52), 25.7
+     - the same output of the three passes (only the build folder's name
+       differs)
+     - ``eco-g1``
+   * - repair route (06:11), 79.5
+     - the same clock, timing, electrical, DRC and antenna reports: 0
+       violations, setup -7.4 ps, hold +6.2 ps extracted
+     - ``eco-g1``
+   * - threshold swap with the clock balance step (06:27), 15.2
+     - the same list of swapped cells and the same clock, timing, shift and
+       electrical reports: skew within ``clk`` 49.4 ps at SS and 31.2 at
+       FF, ``lite_clk`` +7.9 and -7.9 ps, setup +22.1 ps, hold +6.2 ps
+     - ``vt-c1``
+   * - fill and stream (06:27), 0.9
+     - ``final.def`` the same as ``vt-c1``'s but for its header; the GDS
+       differs from it at byte 16, in the stream's date
+     - ``vt-c1``
+
+Sign-off
+========
+
+``signoff-clean-4``, ``signoff run signoff/hce.toml -j 12 --release``, from
+06:28 (97.2 minutes), as ``make signoff`` printed it::
+
+    ERROR mutants      0 of 1 items passed, 134 s
+            error run: the bench did not start: prlimit: failed to execute
+            /var/cache/rel21/main/build/signoff/hce/mutants/bench0/test=reset_both.sh: Text file busy
+    ...
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL hce (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed with the release bars: lock, size, structure,
+design, coverage, bench, equiv, gatesim, grid, placement, rtl, crossings,
+power, macros, electrical, parasitics, slack (36 of 36 items), corners,
+lvs, ir, drc, exceptions, constrained, clocks (16 of 16), sdc, routing,
+goals and record.  ``Text file busy`` is the system's refusal to run a
+file that a process still holds open for writing: the command ran the
+bench script that it had just written.  The project wrote none of these
+files; the command makes its bench folder for each run.  Run
+``signoff-mut-1``, ``signoff run signoff/hce.toml -j 12 --only mutants
+--out build/sig-mut`` in the same clone on the same build folder at 08:14,
+passed (2 of 2 items, 279 s; the one equivalent survivor as in every
+earlier run).  Release 2.0's run at 8 jobs, ``signoff-c2`` at 11 and every
+CI run at 8 had passed the check; this was its first failure to start.
+
+Figures of the report (``make release-figures``):
+
+- setup / hold in ps, ``func``: +22.1 / +22.8 at SS, +119.1 / +12.6 at TT,
+  +171.2 / +6.1 at FF; ``shift``: +4,630.0 / +22.8, +4,696.7 / +12.6,
+  +4,738.6 / +6.1;
+- clock slew 52.9 ps at TT (limit 60); port register skew on ``clk`` 14.8
+  ps (limit 50); the command's skew figure 43.9 ps and latency 339.2 ps;
+- slew at most 303.1 ps at SS (limit 320), capacitance at most 19.52 fF
+  (limit 23.04);
+- drop 1.36% on VDD (9.55 mV, at ``dictionary[0].unit.way1.ram``) and
+  1.11% on VSS (7.79 mV);
+- power 104.8 mW at TT in the workload (clock network 10.1 mW, memories'
+  stated figures 69.8 mW);
+- cell area 14,509.9 um², 95,896 placed cells, utilization 56.0%; wire
+  1,041,302 um, 1,196,193 vias;
+- DRC: 0 violations on 113 of 561 windows (258 rules); LVS: 0 opens of
+  97,585 nets, 0 shorts, 0 of 1,172 ports without their label;
+- the record check: 18 of 18 figures within 2% of ``runs/signoff.csv``
+  (``signoff-rec-1``).
+
+Own steps of ``make signoff``
+=============================
+
+In order, each as ``make signoff`` printed it (06:28 to 07:16), beside the
+command:
+
+- ``tests/scan/run.sh`` on the final database: ``SCAN PASS: 18688 flops in
+  12 chains, every bit at scan_out as shifted in``; its ``--cut`` case:
+  ``SCAN FAIL chain 6: scan_out[6] matches no shift by 1557 or 1558
+  flops``, as it must;
+- ``tests/xprop/run.sh`` on the RTL and on the synthesized netlist: ``XPROP
+  PASS`` both (68 records accepted, 275 beats sent, 980 cycles checked);
+- ``make check-floorplan``: ``all passed``;
+- ``make check-final``: SLVT share 9.3% (8,902 of 95,896 cells),
+  utilization 55.5% (cells 14,510 um²), read path from bank 0 at +259.1 ps,
+  ``PASS``; ``make check-final-bad`` failed on its SLVT limit of 0.1%, as it
+  must;
+- ``make eco-bad``: the repair stage stopped, ``102 of 108 untouched sample
+  nets changed their wire capacitance, so the extracted parasitics were
+  replaced``;
+- ``make check-floorplan-bad``: its cases failed as they must (the
+  321.84 x 163.08 um die, a pin on the wrong edge, signal layers M2-M8);
+- ``make views``: all ten views written; ``make accept``: ``all passed``;
+  ``make accept-bad``: the swapped pin list and the wrong outline failed as
+  they must;
+- ``make paths``: ``func`` setup +22.1 ps at SS and hold +6.1 ps at FF,
+  ``shift`` setup above +4.6 ns and hold +6.5 ps at FF, on the flow's
+  extraction;
+- ``== make signoff: 1 step(s) failed``, the command.
+
+What ran beside it
+==================
+
+From 08:14 to 08:19, after the run, ``signoff-mut-1`` (above).  From 02:15
+to 03:58 the sign-off command's record run ``signoff-rec-1`` ran
+at 6 jobs in another clone, on ``vt-c1``'s stream, beside the first stages
+(``runs/flow-2-1.rst``); from 02:30 to 02:32, a count of the cells named
+hold in ``eco-g1``'s databases at one thread (``hold-count-1``).  They read
+nothing of this run's build folder.  From 06:43 to 07:03 a CI dry run of
+fa00a4e (``.ci/run`` at 8 threads, in a clone of its own, exit 0 in 1,206
+s) ran beside the command and the own steps.  No other ``make`` ran in this
+clone.
