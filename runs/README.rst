@@ -1234,3 +1234,25 @@ column give the reports and the reasoning.
      - -
      - -
      - release-2-1
+   * - ``signoff-clean-4b``
+     - fa00a4e, clean-4's clone and build
+     - 3
+     - make THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_ARGS=--release signoff given again: no stage ran; signoff run -j 7 --release: SIGNOFF PASS, 29 passed, mutants 2 of 2, record 18 of 18, the same line of figures as signoff-clean-4; every own step passed (109.0 minutes)
+     - +22.1
+     - 0
+     - +6.1 (FF)
+     - -
+     - 0 (113 windows)
+     - 14,509.9
+     - release-2-1
+   * - ``clean-5``
+     - afd7013
+     - 3
+     - make THREADS=8 SIGNOFF_ARGS=--release signoff from a clean clone, empty build folder and HOME, started at 08:42: no result when this row was written
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release-2-1

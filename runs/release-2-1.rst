@@ -1,6 +1,6 @@
-===================================================
-Release 2.1: clean run, sign-off failed on mutants
-===================================================
+=====================================================================
+Release 2.1: clean run, and its sign-off command passing on its build
+=====================================================================
 
 Run ``clean-4``: ``make THREADS=8 SIGNOFF_ARGS=--release signoff`` from a
 clean clone of 71ed1c5, with an empty build folder and an empty HOME,
@@ -156,4 +156,58 @@ hold in ``eco-g1``'s databases at one thread (``hold-count-1``).  They read
 nothing of this run's build folder.  From 06:43 to 07:03 a CI dry run of
 fa00a4e (``.ci/run`` at 8 threads, in a clone of its own, exit 0 in 1,206
 s) ran beside the command and the own steps.  No other ``make`` ran in this
-clone.
+clone.  Until ``signoff-clean-4b`` (below), no other ``make`` ran in
+this clone.
+
+The sign-off command again: ``signoff-clean-4b``
+================================================
+
+At 08:42, in the same clone, still at fa00a4e (``git status`` clean), with
+the same build folder and the same empty HOME, the release run's ``make``
+command was given again, with the sign-off command's jobs set to 7 on the
+command line::
+
+    make THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_ARGS=--release signoff
+
+Seven jobs left eight cores for another run on the machine.  No stage key
+had changed (its output names no ``.key changed`` line), so no stage ran:
+``final.gds`` kept its time of 06:27 and its content.  Only the sign-off
+command, ``signoff run signoff/hce.toml -j 7 --release``, and the own steps
+ran, from 08:42:31 to 10:31:29 (109.0 minutes).  The command's lines, as
+``make signoff`` printed them::
+
+    PASS  mutants      2 of 2 items passed, 727 s
+            note: survivor 20 (all): rtl/hce_update_packer.v:232: bit 0 of 'pad + pair_beats(known + next_misses, start_parity)' stuck at 0 in ...
+    ...
+    PASS  slack        36 of 36 items passed, 3519 s
+    PASS  exceptions   3 of 3 items passed, 5996 s
+    PASS  clocks       16 of 16 items passed, 5997 s
+    PASS  ir           2 of 2 items passed, 6260 s
+    PASS  macros       11 of 11 items passed, 6369 s
+    PASS  routing      6 of 6 items passed, 6525 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... cell_area_um2=14510 wire_length_um=1.0413e+06 power_mw=104.76 period_ns=1 setup_slack_ns=0.022109 hold_slack_ns=0.006148 ...
+    SIGNOFF PASS hce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    == make signoff: 0 step(s) failed
+
+Against ``signoff-clean-4``: the line of figures is the same, character
+for character; every check but mutants passed with the same items and the
+same notes (only their order of completion differs); the mutants check ran
+its bench this time and passed, with the same survivor as
+``signoff-mut-1``.  The own steps printed the same results as in
+``clean-4``: ``SCAN PASS`` on 12 chains and 18,688 flip-flops and its cut
+case failing on chain 6, ``XPROP PASS`` twice, ``check-final`` with SLVT
+9.3% (8,902 of 95,896 cells) and the bank 0 read at +259.1 ps, ``102 of
+108 untouched sample nets`` in ``make eco-bad``, the floorplan and
+acceptance cases failing as they must.
+
+Release 2.1 is signed off by this run on the layout that ``clean-4`` built
+from an empty build folder.  The passing command is the second run of the
+release run's sign-off on that build, not a run from an empty build
+folder; the first failed only because the command's mutants check did not
+start its own bench.
+
+Beside it ran the first stages of ``clean-5``, a second run of the release
+command from a clean clone of afd7013 (a commit that changes only the
+README and records after fa00a4e), at 8 threads and 14 for detailed
+routing, in its own clone and build folder (``runs/README.rst``).
