@@ -1248,11 +1248,11 @@ column give the reports and the reasoning.
    * - ``clean-5``
      - afd7013
      - 3
-     - make THREADS=8 SIGNOFF_ARGS=--release signoff from a clean clone, empty build folder and HOME, started at 08:42: no result when this row was written
-     - -
-     - -
-     - -
-     - -
-     - -
-     - -
+     - make THREADS=8 SIGNOFF_ARGS=--release signoff from a clean clone, empty build folder and HOME: every stage ran, final.def the same as clean-4's; signoff-clean-5 (-j 12 --release): SIGNOFF PASS, 29 passed, mutants 2 of 2, record 18 of 18, the same line of figures; every own step passed (338.8 minutes)
+     - +22.1
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0 (router); 0 (113 windows)
+     - 14,509.9
      - release-2-1

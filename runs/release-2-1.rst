@@ -211,3 +211,39 @@ Beside it ran the first stages of ``clean-5``, a second run of the release
 command from a clean clone of afd7013 (a commit that changes only the
 README and records after fa00a4e), at 8 threads and 14 for detailed
 routing, in its own clone and build folder (``runs/README.rst``).
+
+Release run ``clean-5``: ``SIGNOFF PASS`` from an empty build folder
+======================================================================
+
+At 08:42:24, in a clean clone of afd7013 of its own (``git clone``, no
+build folder), with an empty HOME::
+
+    make THREADS=8 SIGNOFF_ARGS=--release signoff
+
+afd7013 is fa00a4e with only ``README.rst``, ``runs/README.rst`` and this
+record changed; the stage keys and ``runs/signoff.csv`` are those of
+fa00a4e.  Every stage ran (each ``.key changed``).  Its logs match
+``clean-4``'s but for times, memory, CPU time and the build folder's name;
+``synth.v`` is the same, byte for byte, and ``final.def`` is the same as
+``clean-4``'s.  Stage minutes from the key file times: synthesis to
+placement 9.5, tree 22.6, global route 14.3, detailed route 75.9, repair
+passes 26.6, repair route 80.8, threshold swap 17.0, stream 1.2.
+
+Its sign-off command, ``signoff-clean-5``, ``signoff run signoff/hce.toml
+-j 12 --release``, ran from 12:50:30 to 14:21:13 (90.7 minutes) with the
+own steps beside it.  As ``make signoff`` printed it::
+
+    PASS  mutants      2 of 2 items passed, 591 s
+    ...
+    PASS  slack        36 of 36 items passed, 2636 s
+    PASS  clocks       16 of 16 items passed, 4950 s
+    PASS  routing      6 of 6 items passed, 5437 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS hce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    == make signoff: 0 step(s) failed
+
+Its line of figures is the same, character for character, as those of
+``signoff-clean-4`` and ``signoff-clean-4b``.  The whole run took 338.8
+minutes.  Beside it ran ``signoff-clean-4b`` until 10:31 and a CI dry run
+of e91cb7b (``.ci/run`` at 8 threads in a clone of its own, 11:03 to 11:25,
+exit 0).
