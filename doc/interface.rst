@@ -368,9 +368,11 @@ Clear
   ``s_axis_tready`` stays low until the clear is finished.  Every record
   accepted before that slot completes its lookup and insert against the old
   dictionaries, and then every dictionary is cleared in 256 cycles.
-  ``STATUS`` bit 0 is high from the clear's first slot until ingress opens
-  again.  A clear does not close the block.  A clear command during a clear
-  is ignored.
+  ``STATUS`` bit 0 is high from the clear's first slot until the edge after
+  the last clear write, so a read at the edge at which ingress opens again
+  returns 0.  A clear does not close the block.  A clear command whose slot
+  begins before ingress opens again, after a clear or after a core reset, is
+  ignored.
 
 Commit
   At edge W both shadow map registers are copied into the live map.  A block
@@ -386,7 +388,8 @@ Registers
 The register file is on ``lite_clk``.  Addresses are byte addresses, bits 1
 and 0 are ignored, and every access is 32 bits wide.  Writes honour
 ``s_axil_wstrb`` byte by byte.  An address that is not listed reads as 0 and
-ignores writes.  Every response is OKAY.
+ignores writes.  Bits that a register's row does not name read as 0.  Every
+response is OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -415,7 +418,7 @@ ignores writes.  Every response is OKAY.
      - ``STATUS``
      - RO
      - 0x00000001 during core reset
-     - bit 0 the core is in reset or clearing, bit 1 the core is empty, bits 31 to 16 the sequence number of the next block to close
+     - bit 0 the core is in reset or clearing, bit 1 the core is empty, bits 31 to 16 the sequence number of the next block to close, counted from the edge that accepts a block's 256th record or ends its marker slot
    * - 0x010
      - ``MAP_LO``
      - RW
@@ -474,8 +477,12 @@ Core reset (``rst_n``)
   sequence number at 0.  When ``rst_n`` rises the core clears every
   dictionary in 256 cycles, and ``s_axis_tready`` stays low until the clear
   is finished, at most 270 cycles after the last edge at which ``rst_n`` was
-  sampled low.  Commands written during the core reset are lost.  The
-  register file, the shadow map and the live map are kept.
+  sampled low.  ``STATUS`` bit 0 is high until the edge after the last clear
+  write, which is the edge at which ingress opens.  The header parser may hold
+  a record on ``s_axis_tvalid`` through the reset, and the record is accepted
+  in the first slot after the dictionary clear.  Commands written during the
+  core reset are lost.  The register file, the shadow map and the live map are
+  kept.
 
 Register reset (``lite_rst_n``)
   Minimum length two ``lite_clk`` cycles.  The reset returns every register
@@ -483,8 +490,10 @@ Register reset (``lite_rst_n``)
   ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
   ``s_axil_bvalid`` and ``s_axil_rvalid`` are low from its first edge.  The
   core keeps the map that it copied at the start of the current block, and
-  the next block copies the reset live map.  Traffic on the stream ports goes
-  on.
+  the next block copies the reset live map.  The shadow and live maps take
+  their reset values at the second ``lite_clk`` edge of the reset, so a block
+  whose first record is accepted at that edge or earlier uses the old live
+  map.  Traffic on the stream ports goes on.
 
 After either reset ends, the first transfer can complete at the first edge at
 which the port's ready is high.  For the register file that is the second

@@ -169,13 +169,16 @@ way, and the dictionaries start their clear when it reaches the decision
 stage.  A flush and a clear written together share one marker slot, with the
 close taking effect first.  A clear whose slot would begin while a clear is
 busy, from the slot of its marker until the dictionaries finish, or during the
-clear after a core reset, is ignored.
+clear after a core reset, is ignored.  The last ignored slots begin at E+260
+after a clear marker whose slot begins at E, and at RL+256 after a core reset,
+with RL as in Resets and clock gates.  A clear whose slot begins at E+262 or
+RL+258 starts a new clear.
 
 With E the edge that begins a clear marker's slot, the dictionaries' clear
 flag rises at E+4 (A+3 of the marker), the clear writes fall at edges E+5 to
 E+260, and ``s_axis_tready`` is high again from E+262, so the first record
 after the clear is accepted at E+263.  ``STATUS`` bit 0 is a register that is
-high from E+1 to E+261.
+loaded high at E+1 and low at E+261, so reads at E+2 to E+261 return 1.
 
 Update reserve
   Before each slot the ingress asks the update packer whether one more record
@@ -502,8 +505,9 @@ path.
 
 After a core reset, with RL the last edge at which ``rst_n`` is sampled low,
 the dictionaries write sets 0 to 255 at edges RL+2 to RL+257, the clear flag
-falls at RL+257, ``s_axis_tready`` is high from RL+258, and the first record
-is accepted at RL+259, within the 270 cycles that the interface allows.
+falls at RL+257, and ``STATUS`` bit 0 is loaded low at RL+258.
+``s_axis_tready`` is high from RL+258, and the first record is accepted at
+RL+259, within the 270 cycles that the interface allows.
 
 Sizes and margins
 =================
