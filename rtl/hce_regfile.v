@@ -45,7 +45,13 @@ module hce_regfile #(
   localparam [31:0] MAP_LO_RESET = 32'h76543210;
   localparam [31:0] MAP_HI_RESET = 32'hfedcba98;
 
-  reg         write_ready;
+  reg         address_ready;
+  reg         data_ready;
+  reg         address_held;
+  reg         data_held;
+  reg  [9:0]  held_word;
+  reg  [31:0] held_data;
+  reg  [3:0]  held_strobe;
   reg         write_response;
   reg         read_ready;
   reg         read_response;
@@ -54,30 +60,73 @@ module hce_regfile #(
   reg  [63:0] live;
   reg  [31:0] read_value;
 
-  wire [9:0] write_word = s_axil_awaddr[11:2];
   wire [9:0] read_word = s_axil_araddr[11:2];
 
+  // each half of a write is taken on its own handshake and held until the other arrives
+  wire address_accept = s_axil_awvalid & address_ready;
+  wire data_accept = s_axil_wvalid & data_ready;
+  wire address_present = address_accept | address_held;
+  wire data_present = data_accept | data_held;
+  wire write_accept = address_present & data_present;
+
+  wire [9:0]  write_word = address_held ? held_word : s_axil_awaddr[11:2];
+  wire [31:0] write_data = data_held ? held_data : s_axil_wdata;
+  wire [3:0]  write_strobe = data_held ? held_strobe : s_axil_wstrb;
+
   // a write at the first edge of reset completes on the port, so the pin blocks its effect
-  wire write_accept = s_axil_awvalid & s_axil_wvalid & write_ready;
   wire write_enable = write_accept & lite_rst_n;
   wire read_accept = s_axil_arvalid & read_ready;
 
-  wire control_write = write_enable & (write_word == WORD_CONTROL) & s_axil_wstrb[0];
+  wire control_write = write_enable & (write_word == WORD_CONTROL) & write_strobe[0];
   wire map_lo_write = write_enable & (write_word == WORD_MAP_LO);
   wire map_hi_write = write_enable & (write_word == WORD_MAP_HI);
 
   // write channel, cleared from the pin so that the readies fall in the first cycle of reset
   wire write_waiting = write_accept | (write_response & ~s_axil_bready);
+  wire address_waiting = address_present & ~data_present;
+  wire data_waiting = data_present & ~address_present;
 
   always @(posedge lite_clk) begin
     if (~lite_rst_n) begin
-      write_ready <= 1'b0;
+      address_ready <= 1'b0;
+      data_ready <= 1'b0;
+      address_held <= 1'b0;
+      data_held <= 1'b0;
       write_response <= 1'b0;
     end
     else begin
-      write_ready <= ~write_waiting;
+      address_ready <= ~write_waiting & ~address_waiting;
+      data_ready <= ~write_waiting & ~data_waiting;
+      address_held <= address_waiting;
+      data_held <= data_waiting;
       write_response <= write_waiting;
     end
+  end
+
+  // held halves
+  wire held_address_clk;
+  wire held_data_clk;
+
+  hce_clock_gate held_address_gate (
+    .clk(lite_clk),
+    .enable(address_accept),
+    .test_enable(test_enable),
+    .gated_clk(held_address_clk)
+  );
+
+  hce_clock_gate held_data_gate (
+    .clk(lite_clk),
+    .enable(data_accept),
+    .test_enable(test_enable),
+    .gated_clk(held_data_clk)
+  );
+
+  always @(posedge held_address_clk)
+    held_word <= s_axil_awaddr[11:2];
+
+  always @(posedge held_data_clk) begin
+    held_data <= s_axil_wdata;
+    held_strobe <= s_axil_wstrb;
   end
 
   // read channel
@@ -96,8 +145,8 @@ module hce_regfile #(
 
   // commands
   always @(posedge lite_clk) begin
-    command_flush <= control_write & s_axil_wdata[0];
-    command_clear <= control_write & s_axil_wdata[1];
+    command_flush <= control_write & write_data[0];
+    command_clear <= control_write & write_data[1];
   end
 
   // shadow map, one gate per byte lane
@@ -111,14 +160,14 @@ module hce_regfile #(
 
       hce_clock_gate lo_gate (
         .clk(lite_clk),
-        .enable((map_lo_write & s_axil_wstrb[b]) | lite_reset),
+        .enable((map_lo_write & write_strobe[b]) | lite_reset),
         .test_enable(test_enable),
         .gated_clk(lo_clk)
       );
 
       hce_clock_gate hi_gate (
         .clk(lite_clk),
-        .enable((map_hi_write & s_axil_wstrb[b]) | lite_reset),
+        .enable((map_hi_write & write_strobe[b]) | lite_reset),
         .test_enable(test_enable),
         .gated_clk(hi_clk)
       );
@@ -127,14 +176,14 @@ module hce_regfile #(
         if (lite_reset)
           lo_byte <= MAP_LO_RESET[8*b +: 8];
         else
-          lo_byte <= s_axil_wdata[8*b +: 8];
+          lo_byte <= write_data[8*b +: 8];
       end
 
       always @(posedge hi_clk) begin
         if (lite_reset)
           hi_byte <= MAP_HI_RESET[8*b +: 8];
         else
-          hi_byte <= s_axil_wdata[8*b +: 8];
+          hi_byte <= write_data[8*b +: 8];
       end
 
       assign map_lo[8*b +: 8] = lo_byte;
@@ -147,7 +196,7 @@ module hce_regfile #(
 
   hce_clock_gate live_gate (
     .clk(lite_clk),
-    .enable((control_write & s_axil_wdata[2]) | lite_reset),
+    .enable((control_write & write_data[2]) | lite_reset),
     .test_enable(test_enable),
     .gated_clk(live_clk)
   );
@@ -185,8 +234,8 @@ module hce_regfile #(
   always @(posedge read_clk)
     s_axil_rdata <= read_value;
 
-  assign s_axil_awready = write_ready;
-  assign s_axil_wready = write_ready;
+  assign s_axil_awready = address_ready;
+  assign s_axil_wready = data_ready;
   assign s_axil_bvalid = write_response;
   assign s_axil_bresp = 2'b00;
   assign s_axil_arready = read_ready;

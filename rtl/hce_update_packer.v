@@ -33,10 +33,10 @@ module hce_update_packer #(
   reg  [2:0]            count;
   reg                   parity;
   reg                   pad;
-  reg  [1:0]            unissued;
+  reg  [2:0]            unissued;
   reg  [1:0]            outstanding;
-  wire [1:0]            even_count;
-  wire [1:0]            odd_count;
+  wire [2:0]            even_count;
+  wire [2:0]            odd_count;
   wire                  even_empty;
   wire                  odd_empty;
 
@@ -151,7 +151,7 @@ module hce_update_packer #(
   // beat 0 and beat 1 of each pair in their own fifo
   hce_fifo #(
     .WIDTH(512),
-    .DEPTH(3)
+    .DEPTH(4)
   ) even_fifo (
     .clk(clk),
     .reset(reset),
@@ -167,7 +167,7 @@ module hce_update_packer #(
 
   hce_fifo #(
     .WIDTH(512),
-    .DEPTH(3)
+    .DEPTH(4)
   ) odd_fifo (
     .clk(clk),
     .reset(reset),
@@ -182,11 +182,11 @@ module hce_update_packer #(
   );
 
   // complete pairs waiting for a slot, and pairs issued but not yet taken
-  wire [1:0] unissued_next = unissued + (push & parity) - update_issue;
+  wire [2:0] unissued_next = unissued + (push & parity) - update_issue;
 
   always @(posedge clk) begin
     if (reset) begin
-      unissued <= 2'd0;
+      unissued <= 3'd0;
       outstanding <= 2'd0;
       update_pair_ready <= 1'b0;
       updates_empty <= 1'b1;
@@ -194,7 +194,7 @@ module hce_update_packer #(
     else begin
       unissued <= unissued_next;
       outstanding <= outstanding + update_issue - update_pop;
-      update_pair_ready <= (unissued_next != 2'd0);
+      update_pair_ready <= (unissued_next != 3'd0);
       updates_empty <= even_empty & odd_empty & (count == 3'd0) & ~parity & ~pad & ~stage_valid;
     end
   end
@@ -236,10 +236,10 @@ module hce_update_packer #(
       final_push = pad + pair_beats(known + next_misses + last_misses + MISSES, start_parity);
   end
 
-  wire room_first = (fifo_beats + first_push) <= 6'd6;
-  wire room_early = (fifo_beats - taken + early_push) <= 6'd6;
-  wire room_final = (fifo_beats - taken + final_push) <= 6'd6;
-  wire room_issued = (fifo_beats - taken + final_push) <= 6'd8;
+  wire room_first = (fifo_beats + first_push) <= 6'd8;
+  wire room_early = (fifo_beats - taken + early_push) <= 6'd8;
+  wire room_final = (fifo_beats - taken + final_push) <= 6'd8;
+  wire room_issued = (fifo_beats - taken + final_push) <= 6'd10;
 
   // a pair issued at the coming edge leaves three edges later, which is counted only for the
   // final occupancy, so the sequencer's issue enters last
