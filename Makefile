@@ -221,6 +221,7 @@ SIGNOFF_STEPS := \
 	"$(MAKE) eco-bad" \
 	"$(MAKE) check-floorplan-bad" \
 	"$(MAKE) views" \
+	"$(MAKE) views-bad" \
 	"$(MAKE) accept" \
 	"$(MAKE) accept-bad" \
 	"$(MAKE) paths"

@@ -4,9 +4,6 @@ create_clock -name lite_clk -period 10000 -waveform {0 5000} [get_ports lite_clk
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# the tester shifts the chains with the scan enable held high
-set_case_analysis 1 [get_ports scan_en]
-
 # port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -25,8 +22,11 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set lite [at_mean_arrival lite_clk]
 
-# the tester drives and strobes every port at 40% of the shift period
-set core_inputs [get_ports -filter "direction == input" {s_axis_* m_axis_* rst_n scan_in[*]}]
+# the tester drives and strobes every port at 40% of the shift period.  The scan
+# enable is timed as an input rather than held at 1, because a clock gate whose
+# test enable is held passes no clock edge in OpenSTA and would leave the scan
+# inputs behind it untimed.
+set core_inputs [get_ports -filter "direction == input" {s_axis_* m_axis_* rst_n scan_en scan_in[*]}]
 set core_outputs [get_ports -filter "direction == output" {s_axis_* m_axis_* scan_out[*]}]
 set lite_inputs [get_ports -filter "direction == input" {s_axil_* lite_rst_n}]
 set lite_outputs [get_ports -filter "direction == output" s_axil_*]

@@ -63,29 +63,6 @@ proc corner_worst {corner min_max} {
   return [tcl::mathfunc::min {*}[lmap end $ends {get_property $end slack}]]
 }
 
-# OpenSTA passes no clock edge through a clock gate whose test enable is
-# held at 1, so with the shift constraints as written the 11,969 scan data
-# inputs behind the gates read as unconstrained (placed design, 12,995
-# endpoints in all).  The flow's own shift timing therefore leaves scan_en
-# free, with the budget of the other core inputs, and so times the scan data
-# inputs and scan outputs; the sign-off times shift with the enable held.
-proc write_shift_sdc {path} {
-  set handle [open $::sdc_shift]
-  set text [read $handle]
-  close $handle
-  set held {set_case_analysis 1 \[get_ports scan_en\]}
-  if {[regsub -line [string cat ^ $held {$}] $text "# set_case_analysis on scan_en left out for OpenSTA" text] != 1} {
-    error "the shift constraints do not hold scan_en by the expected line"
-  }
-  append text "\n# scan_en, left free, with the budget of the other core inputs\n"
-  append text "set_input_delay {*}\$core -max 4000 \[get_ports scan_en\]\n"
-  append text "set_input_delay {*}\$core -min 0 \[get_ports scan_en\]\n"
-  set handle [open $path w]
-  puts -nonewline $handle $text
-  close $handle
-  return $path
-}
-
 # The resizer fixes hold with one cell, the buffer of best delay per area in
 # the least leaky flavour that is free.  With the kit's delay cells barred by
 # the dont-use pattern it took BUFx2 RVT, about 13 ps at FF, for all 7,194

@@ -11,7 +11,7 @@ set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "eco"}]
 set_thread_count $threads
 open_stage_corners ${eco_out}_second {slow typical fast}
 set ::clock_tree_built 1
-read_constraints [write_shift_sdc $build/${eco_out}_shift.sdc]
+read_constraints $sdc_shift
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set block [ord::get_db_block]

@@ -6,7 +6,7 @@ VIEW_FILES := $(VIEWS)/hce.gds $(VIEWS)/hce.lef $(VIEWS)/hce.v $(VIEWS)/hce_pg.v
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/hce_$(corner).lib) \
 	$(foreach mode,$(VIEW_MODES),$(VIEWS)/hce_$(mode).sdc)
 
-.PHONY: views accept accept-bad
+.PHONY: views views-bad accept accept-bad
 
 views: $(VIEW_FILES)
 	@missing=0; for file in $^; do \
@@ -42,6 +42,14 @@ $(VIEWS)/hce_%.lib: $(VIEWS)/hce.spef $(HANDOFF)/func_model.sdc flow/views_liber
 $(VIEWS)/hce_%.sdc: constraints/%.sdc $(B)/final.gds flow/views_sdc.tcl $(SHARED)
 	@mkdir -p $(HANDOFF)
 	VIEW_MODE=$* $(OPENROAD) -log $(HANDOFF)/views_sdc_$*.log flow/views_sdc.tcl >/dev/null
+
+# the view check must fail on shift constraints that hold the scan enable at 1,
+# which leave the scan inputs behind the clock gates untimed
+views-bad: $(B)/final.gds
+	@mkdir -p $(HANDOFF)
+	{ cat constraints/shift.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } > $(HANDOFF)/shift_held.sdc
+	! VIEW_MODE=shift VIEW_SDC=$(HANDOFF)/shift_held.sdc $(OPENROAD) -log $(HANDOFF)/views_sdc_held.log flow/views_sdc.tcl > $(HANDOFF)/views_sdc_held.out 2>&1
+	cat $(HANDOFF)/views_sdc_held.log $(HANDOFF)/views_sdc_held.out | grep -q "unconstrained endpoint"
 
 # the abstract and the netlist against the frozen outline and pin list
 accept: $(VIEWS)/hce.lef $(VIEWS)/hce.v

@@ -14,7 +14,7 @@ set extraction [expr {[info exists ::env(PATHS_SPEF)] ? $::env(PATHS_SPEF) : "$b
 read_db $database
 set ::clock_tree_built 1
 if {$mode eq "shift"} {
-  read_constraints [write_shift_sdc $build/paths_shift_$corner.sdc]
+  read_constraints $sdc_shift
 } else {
   read_constraints $sdc_func
 }

@@ -8,7 +8,7 @@ set limit [expr {[info exists ::env(SHIFT_SLACK_LIMIT)] ? $::env(SHIFT_SLACK_LIM
 set_thread_count $threads
 open_stage_corners $stage {slow typical fast}
 set ::clock_tree_built 1
-read_constraints [write_shift_sdc $build/${stage}_shift.sdc]
+read_constraints $sdc_shift
 set_cut_resistance
 foreach corner $::stage_corners {
   read_spef -corner $corner $build/$stage.spef

@@ -6,6 +6,11 @@ set work $build/handoff
 file mkdir $views $work
 
 set source_sdc [dict get [list func $sdc_func shift $sdc_shift] $mode]
+set name hce_$mode
+if {[info exists ::env(VIEW_SDC)]} {
+  set source_sdc $::env(VIEW_SDC)
+  set name [file rootname [file tail $source_sdc]]
+}
 set handle [open $source_sdc]
 set text [read $handle]
 close $handle
@@ -33,17 +38,14 @@ foreach paragraph [regexp -all -inline {(?:[^\n]+\n?)+} $text] {
   lappend kept [string trimright $paragraph]
 }
 
-set boundary $work/hce_$mode.sdc
+set boundary $work/$name.sdc
 set handle [open $boundary w]
-puts $handle "# mode $mode at the boundary of $design, written by flow/views_sdc.tcl from constraints/$mode.sdc"
+puts $handle "# mode $mode at the boundary of $design, written by flow/views_sdc.tcl from [file tail $source_sdc]"
 puts $handle ""
 puts $handle [join $kept "\n\n"]
 close $handle
 
-# The boundary SDC must read on the final netlist without a warning or a
-# finding.  In shift, OpenSTA passes no clock through a clock gate whose test
-# enable is held at 1, so the registers behind the gates are left untimed and
-# unconstrained endpoints are not counted.
+# the boundary SDC must read on the final netlist without a warning or a finding
 read_libraries
 read_db $build/final.odb
 utl::teeStringBegin
@@ -52,10 +54,7 @@ set messages [utl::teeStringEnd]
 if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $messages found]} {
   error "views: $mode SDC: $found"
 }
-set checks {-verbose -no_clock -multiple_clock -loops -generated_clocks}
-if {$mode eq "func"} {
-  lappend checks -unconstrained_endpoints
-}
+set checks {-verbose -no_clock -multiple_clock -loops -generated_clocks -unconstrained_endpoints}
 utl::teeStringBegin
 check_setup {*}$checks
 set findings [string trim [utl::teeStringEnd]]
@@ -63,5 +62,9 @@ if {$findings ne ""} {
   error "views: $mode SDC: check_setup\n$findings"
 }
 
-file copy -force $boundary $views/hce_$mode.sdc
-puts "views: [file size $views/hce_$mode.sdc] bytes in hce_$mode.sdc"
+if {[info exists ::env(VIEW_SDC)]} {
+  puts "views: $name read without a finding"
+} else {
+  file copy -force $boundary $views/hce_$mode.sdc
+  puts "views: [file size $views/hce_$mode.sdc] bytes in hce_$mode.sdc"
+}
