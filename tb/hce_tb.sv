@@ -211,6 +211,7 @@ module hce_tb;
   int rate_first = -1;
   int rate_last = -1;
   int rate_count = 0;
+  int rate_edges [$];
   bit count_stalls = 0;
   int stall_cycles = 0;
 
@@ -285,11 +286,19 @@ module hce_tb;
   int ready_mode = 0;
   int ready_low_percent = 30;
   bit [11:0] write_address_queue [$];
+  int address_at_queue [$];
   bit [31:0] write_data_queue [$];
   bit [3:0] write_strobe_queue [$];
-  int write_at_queue [$];
+  int data_at_queue [$];
+  bit [11:0] address_taken [$];
+  bit [31:0] data_taken [$];
+  bit [3:0] strobe_taken [$];
+  int address_log [$];
+  int data_log [$];
   int write_log [$];
+  int writes_posted = 0;
   int writes_done = 0;
+  int responses = 0;
   int writes_discarded = 0;
   int same_edge_accesses = 0;
   bit [11:0] read_address_queue [$];
@@ -593,7 +602,7 @@ module hce_tb;
       final_beats = pack_pad + pair_beats(known + next_misses + last_misses + num_dict, start_parity);
     closes = close_known + close_next + close_last;
     beats = update_fifo_beats - 2 * pairs_issued + final_beats;
-    open_rule = closes <= 1 && update_fifo_beats + first <= 6 && update_fifo_beats - 2 * pairs_issued + early <= 6 && beats - 2 * issued <= 6;
+    open_rule = closes <= 1 && update_fifo_beats + first <= 8 && update_fifo_beats - 2 * pairs_issued + early <= 8 && beats - 2 * issued <= 8;
 
     // a record that starts a block waits for the last read of the block before in its set
     busy = 0;
@@ -613,11 +622,11 @@ module hce_tb;
     reserve_slots++;
     if (!open_rule)
       reserve_closed++;
-    else if (beats > 6)
+    else if (beats > 8)
       reserve_credit++;
-    else if (beats == 6)
+    else if (beats == 8)
       reserve_edge_slots++;
-    if (beats - 2 * issued >= 5 && beats - 2 * issued <= 8 && closes == 1) begin
+    if (beats - 2 * issued >= 7 && beats - 2 * issued <= 10 && closes == 1) begin
       reserve_close_edges++;
       reserve_close_slots[close_known ? 0 : close_next ? 1 : 2]++;
     end
@@ -725,8 +734,8 @@ module hce_tb;
     pack_pad = pad_next;
     if (update_fifo_beats > update_fifo_peak)
       update_fifo_peak = update_fifo_beats;
-    if (update_fifo_beats > 6)
-      fail($sformatf("%0d update beats held, more than the six of the update FIFO", update_fifo_beats));
+    if (update_fifo_beats > 8)
+      fail($sformatf("%0d update beats held, more than the eight of the update FIFO", update_fifo_beats));
   endfunction
 
   // checks against the followed state, for the cycle that ends at edge e
@@ -855,6 +864,8 @@ module hce_tb;
     bit lite_low;
     bit in_handshake;
     bit out_handshake;
+    bit address_handshake;
+    bit data_handshake;
     bit write_handshake;
     bit read_handshake;
     int misses_before;
@@ -936,6 +947,7 @@ module hce_tb;
               rate_first = e;
             rate_last = e;
             rate_count++;
+            rate_edges.push_back(e);
           end
           misses_before = model.misses;
           if (model.record(s_axis_tdata, {live_hi, live_lo})) begin
@@ -956,29 +968,38 @@ module hce_tb;
 
     // register file
     if (lite) begin
-      write_handshake = s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready;
+      address_handshake = s_axil_awvalid && s_axil_awready;
+      data_handshake = s_axil_wvalid && s_axil_wready;
       read_handshake = s_axil_arvalid && s_axil_arready;
       if (lite_seen) begin
         if (lite_in_reset || e > lite_reset_first && e <= lite_reset_last + 2) begin
           if (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid)
             fail("AXI4-Lite ready or response valid high during register reset");
         end else if (e > lite_reset_last + 2) begin
-          if (s_axil_awready != s_axil_wready)
-            fail("s_axil_awready and s_axil_wready differ");
-          if (s_axil_awready == s_axil_bvalid)
-            fail($sformatf("s_axil_awready %0d with s_axil_bvalid %0d", s_axil_awready, s_axil_bvalid));
+          if (s_axil_awready == (s_axil_bvalid || address_taken.size() > 0))
+            fail($sformatf("s_axil_awready %0d with s_axil_bvalid %0d and %0d write address held", s_axil_awready, s_axil_bvalid, address_taken.size()));
+          if (s_axil_wready == (s_axil_bvalid || data_taken.size() > 0))
+            fail($sformatf("s_axil_wready %0d with s_axil_bvalid %0d and %0d write data held", s_axil_wready, s_axil_bvalid, data_taken.size()));
           if (s_axil_arready == s_axil_rvalid)
             fail($sformatf("s_axil_arready %0d with s_axil_rvalid %0d", s_axil_arready, s_axil_rvalid));
         end
 
         // responses
-        if (b_state == 1 && !s_axil_bvalid && !lite_low)
+        if (b_state == 1 && !s_axil_bvalid && !lite_low) begin
           fail("s_axil_bvalid did not rise in the cycle after the write");
+          b_state = 3;
+        end
+        if (b_state == 2 && !s_axil_bvalid && !lite_low) begin
+          fail("s_axil_bvalid fell before s_axil_bready");
+          b_state = 3;
+        end
         if (s_axil_bvalid) begin
           if (b_state == 0)
             fail("s_axil_bvalid with no write");
           if (s_axil_bresp != 0)
             fail("s_axil_bresp not OKAY");
+          if (s_axil_bready && b_state != 0)
+            responses++;
           if (s_axil_bready)
             b_state = 0;
           else
@@ -1020,25 +1041,48 @@ module hce_tb;
             void'(read_at_queue.pop_front());
           end
         end
+
+        // each half of a write on its own handshake, the write at the second
+        if (address_handshake) begin
+          if (lite_low && lite_in_reset)
+            fail("write address accepted during register reset");
+          address_taken.push_back(s_axil_awaddr);
+          address_log.push_back(e);
+          if (write_address_queue.size() > 0) begin
+            void'(write_address_queue.pop_front());
+            void'(address_at_queue.pop_front());
+          end
+        end
+        if (data_handshake) begin
+          if (lite_low && lite_in_reset)
+            fail("write data accepted during register reset");
+          data_taken.push_back(s_axil_wdata);
+          strobe_taken.push_back(s_axil_wstrb);
+          data_log.push_back(e);
+          if (write_data_queue.size() > 0) begin
+            void'(write_data_queue.pop_front());
+            void'(write_strobe_queue.pop_front());
+            void'(data_at_queue.pop_front());
+          end
+        end
+        write_handshake = address_taken.size() > 0 && data_taken.size() > 0;
         if (write_handshake && read_handshake && !lite_low)
           same_edge_accesses++;
         if (write_handshake) begin
-          if (lite_low) begin
-            if (lite_in_reset)
-              fail("write accepted during register reset");
+          bit [11:0] address;
+          bit [31:0] data;
+          bit [3:0] strobe;
+          address = address_taken.pop_front();
+          data = data_taken.pop_front();
+          strobe = strobe_taken.pop_front();
+          if (lite_low)
             writes_discarded++;
-          end else begin
-            register_write(e, s_axil_awaddr, s_axil_wdata, s_axil_wstrb);
+          else begin
+            register_write(e, address, data, strobe);
             b_state = 1;
           end
           write_log.push_back(e);
           writes_done++;
-          if (write_address_queue.size() > 0) begin
-            void'(write_address_queue.pop_front());
-            void'(write_data_queue.pop_front());
-            void'(write_strobe_queue.pop_front());
-            void'(write_at_queue.pop_front());
-          end
         end
       end
 
@@ -1055,6 +1099,27 @@ module hce_tb;
         shadow_hi = MAP_HI_RESET;
         live_lo = MAP_LO_RESET;
         live_hi = MAP_HI_RESET;
+
+        // the master drops the other half of a write whose first half the reset discards
+        if (address_taken.size() > 0 && write_data_queue.size() > 0) begin
+          void'(write_data_queue.pop_front());
+          void'(write_strobe_queue.pop_front());
+          void'(data_at_queue.pop_front());
+          s_axil_wvalid <= 0;
+        end
+        if (data_taken.size() > 0 && write_address_queue.size() > 0) begin
+          void'(write_address_queue.pop_front());
+          void'(address_at_queue.pop_front());
+          s_axil_awvalid <= 0;
+        end
+        if (address_taken.size() > 0 || data_taken.size() > 0) begin
+          write_log.push_back(e);
+          writes_done++;
+          writes_discarded++;
+        end
+        address_taken.delete();
+        data_taken.delete();
+        strobe_taken.delete();
         b_state = 0;
         r_state = 0;
       end else
@@ -1150,17 +1215,29 @@ module hce_tb;
 
     // register driver
     if (lite) begin
-      if (s_axil_awvalid && !write_handshake)
+      if (s_axil_awvalid && !address_handshake)
         ;
-      else if (write_address_queue.size() > 0 && e + 2 >= write_at_queue[0]) begin
+      else if (write_address_queue.size() > 0 && e + 2 >= address_at_queue[0]) begin
         s_axil_awvalid <= 1;
-        s_axil_wvalid <= 1;
         s_axil_awaddr <= write_address_queue[0];
+      end else begin
+        // a half is inverted on the port once taken, so a write that used the port instead of its held half goes astray
+        s_axil_awvalid <= 0;
+        if (address_handshake)
+          s_axil_awaddr <= ~s_axil_awaddr;
+      end
+      if (s_axil_wvalid && !data_handshake)
+        ;
+      else if (write_data_queue.size() > 0 && e + 2 >= data_at_queue[0]) begin
+        s_axil_wvalid <= 1;
         s_axil_wdata <= write_data_queue[0];
         s_axil_wstrb <= write_strobe_queue[0];
       end else begin
-        s_axil_awvalid <= 0;
         s_axil_wvalid <= 0;
+        if (data_handshake) begin
+          s_axil_wdata <= ~s_axil_wdata;
+          s_axil_wstrb <= ~s_axil_wstrb;
+        end
       end
       if (s_axil_arvalid && !read_handshake)
         ;
@@ -1218,11 +1295,16 @@ module hce_tb;
     return target % 2 == 1 ? target : target + 1;
   endfunction
 
-  task automatic post_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe = 4'hF, int at = 0);
+  // skew is the number of lite_clk cycles by which the data follows the address, negative for data first
+  task automatic post_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe = 4'hF, int at = 0, int skew = 0);
+    int start;
+    start = at > edge_count ? at : edge_count;
     write_address_queue.push_back(address);
+    address_at_queue.push_back(skew < 0 ? start - 2 * skew : start);
     write_data_queue.push_back(data);
     write_strobe_queue.push_back(strobe);
-    write_at_queue.push_back(at);
+    data_at_queue.push_back(skew > 0 ? start + 2 * skew : start);
+    writes_posted++;
   endtask
 
   task automatic post_read(bit [11:0] address, int at = 0);
@@ -1234,8 +1316,8 @@ module hce_tb;
   task automatic lite_write(bit [11:0] address, bit [31:0] data, output int write_edge, input bit [3:0] strobe = 4'hF, input int at = 0);
     int target;
     int limit;
-    target = writes_done + write_address_queue.size() + 1;
     post_write(address, data, strobe, at);
+    target = writes_posted;
     limit = edge_count + 2000 + (at > edge_count ? at - edge_count : 0);
     while (writes_done < target && edge_count < limit)
       @(posedge clk);
@@ -1247,6 +1329,54 @@ module hce_tb;
     write_edge = write_log[target - 1];
     while ((b_state != 0 || s_axil_bvalid) && edge_count < limit)
       @(posedge clk);
+  endtask
+
+  function automatic string split_name(bit [11:0] address, int skew);
+    if (skew == 0)
+      return $sformatf("write to %h with address and data at one edge", address);
+    return $sformatf("write to %h with its data %0d cycles %s its address", address, skew > 0 ? skew : -skew, skew > 0 ? "after" : "before");
+  endfunction
+
+  // a write whose data handshake comes skew lite_clk cycles after its address
+  // handshake, answered after s_axil_bready has been held low for hold cycles
+  task automatic split_write(bit [11:0] address, bit [31:0] data, int skew, int hold);
+    int target;
+    int answered;
+    int limit;
+    int address_edge;
+    int data_edge;
+    int last_edge;
+    answered = responses;
+    bready_mode = hold > 0 ? 2 : 0;
+    post_write(address, data, 4'hF, next_lite_edge(edge_count + 4), skew);
+    target = writes_posted;
+    limit = edge_count + 400;
+    while (writes_done < target && edge_count < limit)
+      @(posedge clk);
+    if (writes_done < target) begin
+      fail($sformatf("%s not performed", split_name(address, skew)));
+      bready_mode = 0;
+      return;
+    end
+
+    // handshakes and the edge of the write
+    address_edge = address_log[address_log.size() - 1];
+    data_edge = data_log[data_log.size() - 1];
+    last_edge = address_edge > data_edge ? address_edge : data_edge;
+    if (data_edge - address_edge != 2 * skew)
+      fail($sformatf("%s: address taken at edge %0d and data at %0d", split_name(address, skew), address_edge, data_edge));
+    if (write_log[target - 1] != last_edge)
+      fail($sformatf("%s performed at edge %0d, its second half taken at %0d", split_name(address, skew), write_log[target - 1], last_edge));
+
+    // response
+    wait_edges(2 * hold);
+    bready_mode = 0;
+    while ((b_state != 0 || s_axil_bvalid) && edge_count < limit)
+      @(posedge clk);
+    if (b_state != 0 || s_axil_bvalid)
+      fail($sformatf("%s not answered", split_name(address, skew)));
+    else if (responses != answered + 1)
+      fail($sformatf("%s answered %0d times", split_name(address, skew), responses - answered));
   endtask
 
   task automatic write_register(bit [11:0] address, bit [31:0] data, bit [3:0] strobe = 4'hF);
@@ -1441,6 +1571,19 @@ module hce_tb;
       return assemble(field);
     endfunction
 
+    // each dictionary value a hit in the pool or a miss outside its sets
+    function bit [511:0] hit_or_miss_record();
+      bit [31:0] field [0:15];
+      for (int f = 0; f < 16; f++)
+        if (f >= 6)
+          field[f] = raw_value();
+        else if ($urandom % 2)
+          field[f] = hit_pool[f][$urandom % 128];
+        else
+          field[f] = fresh_in_set(8'(128 + $urandom % 128));
+      return assemble(field);
+    endfunction
+
     function bit [511:0] pool_record(int index);
       bit [31:0] field [0:15];
       for (int f = 0; f < 16; f++)
@@ -1502,6 +1645,7 @@ module hce_tb;
         2: ingress_queue.push_back(source.hit_record());
         3: ingress_queue.push_back(source.upper_miss_record());
         5: ingress_queue.push_back(source.pool_record(i));
+        6: ingress_queue.push_back(source.hit_or_miss_record());
         default: ingress_queue.push_back(source.case_record(i));
       endcase
   endtask
@@ -2016,6 +2160,18 @@ module hce_tb;
       fail("write presented through the register reset not taken in the first cycle after it");
     check_register(MAP_LO_ADDR, 32'h0F0F0F0F);
 
+    // half of a write held when the reset comes, then a write after it
+    for (int skew = -3; skew <= 3; skew += 6) begin
+      at = next_lite_edge(edge_count + 6);
+      post_write(MAP_LO_ADDR, 32'h3C3C3C3C, 4'hF, at, skew);
+      lite_reset_at(at + 2, 2);
+      write_register(MAP_HI_ADDR, 32'h5A5A5A5A);
+      check_register(MAP_LO_ADDR, MAP_LO_RESET);
+      check_register(MAP_HI_ADDR, 32'h5A5A5A5A);
+    end
+    if (writes_discarded != 3)
+      fail($sformatf("%0d writes discarded by register resets, expected 3", writes_discarded));
+
     // flush and commit in the cycles of their transfer
     for (int offset = 0; offset < 2; offset++) begin
       wait_accepted(accepted_total + 10);
@@ -2077,7 +2233,7 @@ module hce_tb;
   task automatic test_lite();
     int write_edge;
     bit [31:0] value;
-    watchdog_edges = 8000;
+    watchdog_edges = 16000;
     check_register(ID_ADDR, ID_VALUE);
     check_register(CONTROL_ADDR, 0);
     check_status_idle();
@@ -2148,6 +2304,48 @@ module hce_tb;
     bready_mode = 0;
     rready_mode = 0;
     wait_edges(10);
+
+    // split writes to MAP_LO, a commit and a flush into streaming records
+    for (int hold = 0; hold <= 3; hold += 3)
+      for (int skew = -3; skew <= 3; skew++) begin
+        bit [31:0] map_value;
+        map_value = $urandom;
+        split_write(MAP_LO_ADDR, map_value, skew, hold);
+        check_register(MAP_LO_ADDR, map_value);
+        split_write(CONTROL_ADDR, COMMIT, -skew, hold);
+        check_register(LIVE_LO_ADDR, map_value);
+        push_records(40, 0);
+        wait_accepted(accepted_total + 13 + skew);
+        split_write(CONTROL_ADDR, FLUSH, skew, hold);
+        wait_ingress_idle();
+        flush_and_drain();
+      end
+    commit_map({MAP_HI_RESET, MAP_LO_RESET});
+
+    // pairs of split writes one cycle apart, the second waiting behind the held half of the first
+    begin
+      int answered;
+      int limit;
+      int at;
+      answered = responses;
+      bready_mode = 1;
+      at = next_lite_edge(edge_count + 4);
+      for (int pair = 0; pair < 8; pair++) begin
+        post_write(MAP_HI_ADDR, $urandom, 4'(1 + $urandom % 15), at + 24 * pair, (pair % 2 ? -1 : 1) * (2 + pair / 4));
+        post_write(MAP_LO_ADDR, $urandom, 4'(1 + $urandom % 15), at + 24 * pair + 2, pair % 3 - 1);
+      end
+      limit = edge_count + 600;
+      while (writes_done < writes_posted && edge_count < limit)
+        @(posedge clk);
+      bready_mode = 0;
+      wait_edges(8);
+      if (writes_done < writes_posted)
+        fail($sformatf("%0d of 16 back-to-back split writes not performed", writes_posted - writes_done));
+      if (responses != answered + 16)
+        fail($sformatf("%0d responses to 16 back-to-back split writes", responses - answered));
+      check_register(MAP_LO_ADDR, shadow_lo);
+      check_register(MAP_HI_ADDR, shadow_hi);
+    end
 
     // status through traffic and a clear
     push_records(300, 0);
@@ -2311,6 +2509,96 @@ module hce_tb;
     note($sformatf("slots within a pair of the limit with a close in flight: %0d (close accepted 5 cycles before %0d, 3 before %0d, 1 before %0d), update FIFO peak %0d beats", reserve_close_edges, reserve_close_slots[0], reserve_close_slots[1], reserve_close_slots[2], update_fifo_peak));
     if (reserve_credit == 0 || reserve_edge_slots == 0 || reserve_close_slots[1] == 0 || reserve_close_slots[2] == 0)
       fail("update reserve boundary not reached");
+    if (update_fifo_peak < 8)
+      fail($sformatf("update FIFO peak %0d beats, never full", update_fifo_peak));
+  endtask
+
+  // update reserve across a close with an open pair
+
+  // Rows 0 and 1 of the block miss in every dictionary column and leave an
+  // open pair.  Rows 2 to 254 hit, row 255 closes the block with more misses,
+  // and the records after it miss everywhere.
+  task automatic test_reserve_close();
+    bit [31:0] field [0:15];
+    bit [31:0] value [0:5];
+    int close_edge;
+    int stream_records;
+    int limit;
+    watchdog_edges = 16000;
+    reserve_on = 1;
+
+    // one-record block of values v0 to v5, flushed and sent
+    for (int f = 0; f < 16; f++)
+      field[f] = f < 6 ? source.fresh_in_set(8'd200) : source.raw_value();
+    for (int j = 0; j < 6; j++)
+      value[j] = field[j];
+    ingress_queue.push_back(source.assemble(field));
+    flush_and_drain();
+
+    // the closing block, misses into the next one, then the hit pool and random hits and misses
+    ingress_enable = 0;
+    for (int row = 0; row < 256; row++) begin
+      for (int f = 0; f < 16; f++)
+        if (f >= 6)
+          field[f] = source.raw_value();
+        else if (row >= 2 && row <= 254)
+          field[f] = value[f];
+        else
+          field[f] = source.fresh_in_set(8'(row == 255 ? 203 : 201 + row));
+      ingress_queue.push_back(source.assemble(field));
+    end
+    push_records(16, 3);
+    push_records(128, 5);
+    push_records(4096, 6);
+    stream_records = ingress_queue.size();
+    wait_edge(edge_count + 2);
+    rate_window = 1;
+    count_stalls = 1;
+    reserve_no_stall = 1;
+    ingress_enable = 1;
+
+    // reserve of the slot from A+5, with A the edge of row 255
+    limit = edge_count + 2000;
+    while (rate_edges.size() < 256 && edge_count < limit)
+      @(posedge clk);
+    if (rate_edges.size() < 256) begin
+      fail("row 255 of the closing block not accepted");
+      report();
+    end
+    close_edge = rate_edges[255];
+    wait_edge(close_edge + 6);
+    note($sformatf("row 255 accepted at edge %0d (A), reserve for the slot that begins at A+5: %s", close_edge, expect_reason));
+
+    wait_ingress_idle();
+    rate_window = 0;
+    count_stalls = 0;
+    reserve_no_stall = 0;
+    wait_drained();
+
+    // hits and misses as planned
+    if (rate_edges.size() != stream_records)
+      fail($sformatf("%0d of %0d records accepted in the stream", rate_edges.size(), stream_records));
+    for (int k = 0; k < 259 && k < rate_edges.size(); k++) begin
+      int misses;
+      misses = k >= 2 && k <= 254 ? 0 : num_dict;
+      if (item_misses[rate_edges[k]] != misses)
+        fail($sformatf("record %0d of the stream missed in %0d dictionary columns, planned %0d", k, item_misses[rate_edges[k]], misses));
+    end
+
+    // one record a frame, first at A+2, A+4 and A+6
+    for (int k = 1; k <= 3 && 255 + k < rate_edges.size(); k++)
+      if (rate_edges[255 + k] != close_edge + 2 * k)
+        fail($sformatf("row %0d of the block after the close accepted at A+%0d, expected A+%0d", k - 1, rate_edges[255 + k] - close_edge, 2 * k));
+    for (int k = 1; k < rate_edges.size(); k++)
+      if (rate_edges[k] != rate_edges[k - 1] + 2) begin
+        fail($sformatf("record %0d of the stream accepted at edge %0d, %0d cycles after the one before (A is edge %0d)", k, rate_edges[k], rate_edges[k] - rate_edges[k - 1], close_edge));
+        break;
+      end
+    note($sformatf("%0d ingress stalls from the update reserve while the egress accepted every beat, update FIFO peak %0d beats", reserve_stalls, update_fifo_peak));
+    if (reserve_stalls != 0)
+      fail($sformatf("%0d ingress stalls from the update reserve while the egress accepted every beat", reserve_stalls));
+    print_rate();
+    print_latency();
   endtask
 
   // test selection
@@ -2349,6 +2637,7 @@ module hce_tb;
       "clear": test_clear();
       "reserve": test_reserve();
       "ready_drop": test_ready_drop();
+      "reserve_close": test_reserve_close();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

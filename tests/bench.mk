@@ -4,7 +4,7 @@ B ?= build/hce
 BENCH_JOBS ?= 2
 export BENCH_JOBS
 
-.PHONY: ready-drop ready-drop-bad
+.PHONY: ready-drop ready-drop-bad reserve-close
 
 ready-drop:
 	tests/bench/run.sh $(or $(NUM_DICT),3) $(B)/ready_drop ready_drop
@@ -14,3 +14,8 @@ ready-drop:
 ready-drop-bad:
 	! tests/bench/run.sh --registered-ready $(or $(NUM_DICT),3) $(B)/ready_drop_bad ready_drop
 	grep -q "^BENCH FAIL edge [0-9]*: egress beat changed while waiting for m_axis_tready" $(B)/ready_drop_bad/ready_drop.log
+
+# a block that closes with an open update pair, followed by records that miss
+# in every dictionary column, at NUM_DICT 6 (also in every throughput run)
+reserve-close:
+	tests/bench/run.sh 6 $(B)/reserve_close reserve_close

@@ -1,11 +1,11 @@
 #!/usr/bin/env tclsh
 # usage: tclsh tests/bench/throughput.tcl DIR TABLE NUM_DICT...
-# reads DIR/dictN/workload.log and DIR/dictN/all_miss.log, writes TABLE
+# reads DIR/dictN/workload.log, all_miss.log and reserve_close.log, writes TABLE
 
 set dir [lindex $argv 0]
 set table_file [lindex $argv 1]
 set dicts [lrange $argv 2 end]
-set runs {workload all_miss}
+set runs {workload all_miss reserve_close}
 set figures {mrecords_per_s ingress_stall_cycles flush_latency_cycles}
 set errors {}
 
@@ -96,7 +96,7 @@ if {[llength [lsort -unique -real $rates]] > 1} {
 
 # table
 set lines {}
-lappend lines ".. list-table:: Sustained workload and all-miss run by NUM_DICT (written by make throughput)"
+lappend lines ".. list-table:: Sustained workload, all-miss and reserve close runs by NUM_DICT (written by make throughput)"
 lappend lines "   :header-rows: 1"
 lappend lines ""
 lappend lines "   * - NUM_DICT"
