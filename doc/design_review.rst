@@ -142,7 +142,7 @@ it, and says what is still open.
        The padded second pair, the wait for a slot and the next block's first
        misses then overflow the FIFO.
      - high
-     - An update FIFO of 6 beats beside the packing register, sized at
+     - An update FIFO of 8 beats beside the packing register, sized at
        ``NUM_DICT`` = 6 for a padded pair, the slot wait and every accepted
        record missing in every column.  ``s_axis_tready`` is lowered only when
        that reserve, counted in beats with every block segment completed to
@@ -207,3 +207,22 @@ it, and says what is still open.
        forced to zero.  Flushing an empty block sends nothing.
      - ``test=close`` (flush of an empty block, one-row and odd-count blocks),
        every data beat checked against the reference model.
+   * - 14
+     - At ``NUM_DICT`` = 6 with the DMA writer accepting every beat, a block
+       of 256 rows closes with 12 update records of its first two rows in the
+       open pair (beat 0 stored, 4 in the packing register) and a last row
+       missing in all six columns, and the next block's records miss in all
+       six.  At the slot five cycles after the last row the six-beat reserve
+       counts 1 + 7 = 8 beats and closes the slot, although the pair
+       completed at that edge leaves before the next block's second beat.
+     - medium
+     - The update FIFO grows to two FIFOs of 4 beats, 8 in all, and every
+       limit of the reserve rule rises by two beats.  The rule keeps counting
+       every record as missing, because a stalled DMA writer would hold the
+       completed pair.  1,024 more flip-flops (Area and outline).
+     - ``test=reserve_close`` at ``NUM_DICT`` 3 to 6 (``make throughput``,
+       ``make reserve-close`` at 6): the case itself and 4,096 random hit and
+       miss records, every record accepted one frame after the one before,
+       ``s_axis_tready`` held to the rule in every slot.  ``test=reserve``
+       reaches 8 beats in the FIFO and every boundary of the rule.  Both
+       fail on the six-beat RTL.

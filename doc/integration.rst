@@ -38,7 +38,10 @@ block contains no synchronizer.
 
 In scan shift both clock ports are driven from the tester at 100 MHz with
 aligned edges, with ``scan_en`` held at 1.  In functional mode ``scan_en``
-must be held at 0.
+must be held at 0.  The ``shift`` constraints time ``scan_en`` as an input
+with the budget of the other core inputs instead of holding it, because a
+clock gate whose test enable is held at 1 passes no clock edge in static
+timing and would leave the scan inputs behind it untimed.
 
 Resets
 ======
@@ -267,7 +270,7 @@ Parasitics
 
 Constraints
   Each mode's file states the clocks and their uncertainty, the case
-  analysis of ``scan_en``, the driving cell and load at the ports and the
+  analysis of ``scan_en`` in ``func``, the driving cell and load at the ports and the
   port budgets.  In ``func`` the 20 ps skew allowed between the two clock
   ports is carried as inter-clock uncertainty in both directions, 50 ps for
   setup and 28 ps for hold (the 30 and 8 ps of each clock plus 20 ps).  The

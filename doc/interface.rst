@@ -448,12 +448,17 @@ of at most three ``clk`` cycles.
 AXI4-Lite transfers
 -------------------
 
-A write is performed when ``s_axil_awvalid`` and ``s_axil_wvalid`` are both
-high with their readies.  ``s_axil_awready`` and ``s_axil_wready`` are high
-together, in every cycle in which no write response is waiting and the
-register file is not in reset.  The register changes at the edge of the
-handshake, and ``s_axil_bvalid`` rises in the next cycle and stays high until
-``s_axil_bready``.  A read is accepted when ``s_axil_arvalid`` and
+The address and the data of a write are each transferred on their own
+handshake, at the same edge or in either order, and the write is performed
+once both have been transferred.  ``s_axil_awready`` and ``s_axil_wready`` are
+high together in every cycle in which no write response is waiting, no half
+of a write is held and the register file is not in reset.  After an address
+handshake without its data, ``s_axil_awready`` is low and ``s_axil_wready``
+stays high until the data are transferred, and after a data handshake without
+its address the two are the other way round.  The register changes at the edge
+at which the second half is transferred, or both together, and
+``s_axil_bvalid`` rises in the next cycle and stays high until
+``s_axil_bready``.  Both readies are low while the response waits.  A read is accepted when ``s_axil_arvalid`` and
 ``s_axil_arready`` are high, ``s_axil_arready`` is high in every cycle in which
 no read response is waiting and the register file is not in reset, and
 ``s_axil_rvalid`` rises in the next cycle with the data.  A read returns the

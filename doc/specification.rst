@@ -34,7 +34,7 @@ Sizing
    * - Block set
      - 256 rows of 16 columns, two sets
    * - Update FIFO
-     - 6 beats (48 records) beside an 8-record packing register
+     - 8 beats (64 records) beside an 8-record packing register
    * - Egress FIFO
      - 6 beats beside the gather register, then the port register and one
        skid register
@@ -185,7 +185,7 @@ Update reserve
   fits.  The packer counts, in FIFO beats, everything that the records already
   accepted and the one offered could still push, each record missing in every
   dictionary column, with every block segment completed to a whole pair.  The
-  exact rule is given in Update packer, and Sizes and margins shows why six
+  exact rule is given in Update packer, and Sizes and margins shows why eight
   beats are enough.
 
 Field map
@@ -391,8 +391,8 @@ pair is complete when both of its beats are in the FIFO.  When the close
 marker or the last row of a block reaches the packer and the current pair
 holds any record, the pair is completed with padding records.
 
-The update FIFO is two FIFOs of 3 beats, one for beat 0 and one for beat 1 of
-each pair, 6 beats in all.  At most one beat is pushed at an edge: a full beat
+The update FIFO is two FIFOs of 4 beats, one for beat 0 and one for beat 1 of
+each pair, 8 beats in all.  At most one beat is pushed at an edge: a full beat
 at a merge, else a padded beat or the zero beat that completes a pair after a
 close.  A pair issued at slot edge t is popped at t+3.
 
@@ -427,7 +427,7 @@ Reserve rule
          pairs(N, 0) at E-1, and pairs(K + N3 + N1 + N, p) with no close
 
   Ingress opens the slot only if F + first, F - 2o + early and
-  F - 2o - 2i + final are each at most 6, with i = 1 when a pair is issued at
+  F - 2o - 2i + final are each at most 8, with i = 1 when a pair is issued at
   E, and at most one close is in flight.  Two closes in flight mean that the
   offered record would start a block in a set that closed a few cycles
   earlier and is still busy, so that term never costs throughput.
@@ -439,7 +439,10 @@ The register file runs on ``lite_clk``.  Each command bit of ``CONTROL``
 (flush, clear, commit) lies in byte 0 and honours ``s_axil_wstrb`` bit 0.  A
 command is a register that is high for one ``lite_clk`` cycle after the write,
 that is two ``clk`` cycles.  Commit copies the shadow map into the live map at
-the edge of the write.  ``STATUS`` is sampled from ``clk`` registers at each
+the edge of the write.  The address and the data of a write are each taken
+on their own handshake, and a half that arrives first is held in a register,
+with its ready low, until the other half is transferred.  The write is
+performed at that edge from the held half and the arriving one.  ``STATUS`` is sampled from ``clk`` registers at each
 ``lite_clk`` edge over a single-cycle path of 1 ns.  The core reports itself
 empty (bit 1) when the filling block has no rows, the ingress register holds
 nothing, no set is busy, the packer is empty (FIFO, packing register,
@@ -592,27 +595,27 @@ one complete pair waiting for its slot and beat 0 of the next pair, and the
 records in flight (the packing count, the compacted record and 18 records
 taken as missing) need 4 to 5 beats with their padded pair.
 
-The worst case is a block closed by the record at E-1 while a complete pair
-waits.  The waiting pair takes 2 beats, the closing block's segment
-pairs(18, 0) = 4 and the offered record of the next block pairs(6, 0) = 2,
-which makes 8.  The pair waiting at E is issued at E and leaves at E+3, and
-the final checkpoint credits its 2 beats, which brings the count to 6.  Six
-beats is therefore exact at ``NUM_DICT`` = 6, with no beat to spare, and the
-rule needs both the credit of the pair issued at E and the position of the
-close in flight.  The earlier checkpoints make sure that the FIFO does not
-overflow in the cycles before that pair is popped.
-
-A reserve that adds a whole padded pair on top of the records already stored,
-without these credits, would close ingress under the sustained all-miss
-workload at ``NUM_DICT`` = 6.  With a pair held and 10 open records it would
-ask for 16 + 10 + 16 + 18 = 60 records of the 56 that the FIFO and packing
-register hold.
+Two cases set the size while the DMA writer accepts every beat.  In the
+first, the record at E-1 closes a block while a complete pair waits.  The
+waiting pair takes 2 beats, the closing block's segment pairs(18, 0) = 4 and
+the offered record of the next block pairs(6, 0) = 2, which makes 8, and the
+pair issued at E is credited at the final checkpoint, which brings the count
+to 6.  In the second, the item at E-5 closes a block whose open segment holds
+10 records while beat 0 of the open pair is in the FIFO (F = 1, c = 4, p = 1,
+n = 6).  Then K = 10 and final = pairs(10, 1) + pairs(18, 0) = 3 + 4 = 7, and
+no pair is issued at E, because the pair that the merge at E completes is
+issued at E+2.  The count is 8, so eight beats are exact at ``NUM_DICT`` = 6
+in the second case.  The pair completed at E leaves at E+5, before the next
+block's records push their second beat, but a stalled DMA writer would hold
+it, and the rule must not count on it.  The earlier checkpoints make sure
+that the FIFO does not overflow in the cycles before a credited pair is
+popped.
 
 The update FIFO was first planned at two beats.  A block closing with 13
 records waiting and a last row missing in all four columns needs 17 records,
 two padded pairs, and the next block's first records and the slot wait come
-on top, so two beats overflowed.  The six-beat FIFO with the reserve replaces
-it.
+on top, so two beats overflowed.  The eight-beat FIFO with the reserve
+replaces it.
 
 Latency of the dictionary loop
 ------------------------------
@@ -640,13 +643,22 @@ the plan because the FIFOs, summary snapshots and crossbar registers hold about
 18,700 flip-flops against the planned 15,000.  A later RTL change needs a
 reason from a report, a review or a failing test.
 
-One change has been made since the freeze.  The header fields of the read
+Two changes have been made since the freeze.  The header fields of the read
 gather (column number, row count, sequence, minimum and maximum) are selected
 by each lane's own copy of the column pair and set registers, as the rotator
 selects already were.  In run ``signoff-eco-3`` the worst setup path started
 at the single column pair register and passed seven buffers (505 ps) to the
 gather register.  The netlist after the change gives 12,952 um² of cells after
 scan (run ``place-7``), 52.45% of the frozen core.
+
+A second change deepens the update FIFO from 6 to 8 beats, because with 6
+beats the reserve closed an ingress slot at ``NUM_DICT`` = 6 while the DMA
+writer accepted every beat (Update FIFO and reserve).  It adds 1,024 entry
+flip-flops, and the register file's held write address and data 46, 1,072
+flip-flops in all with their control.  The netlist after it gives 89,266 cells after synthesis, 19,760 flip-flops and
+13,430 um² of cells after scan (run ``place-f1``), 53.40% of the frozen core.
+The outline stays frozen, so the start utilization is 1.4 points above the
+52% that fixed it.
 
 The first outline, 321.84 x 163.08 um, had a 2:1 core but not a 2:1 die.  It
 was replaced by the outline below, with the same starting figure.
@@ -662,7 +674,8 @@ was replaced by the outline below, with the same starting figure.
      - 319.68 x 157.68 um, 50,407 um²
    * - starting utilization
      - 52.04% for the frozen netlist, 52.45% after the read gather change
-       (``make check-floorplan``, ``place-7``)
+       (``make check-floorplan``, ``place-7``), 53.40% after the update FIFO
+       change (``place-f1``)
 
 The plan at ``NUM_DICT`` = 4 is about 8,900 um² of cells after scan (about
 15,000 flip-flops) and 14,240 um² of macros, which gives about 44,500 um² of
@@ -875,10 +888,14 @@ read data when a macro is not enabled.
    * - ``test=reset_core``, ``test=reset_lite``, ``test=reset_both``
      - each reset alone and together, in mid-traffic, at the first edge of a
        handshake, in each cycle of a command transfer, and an access in the
-       first cycle after each reset
+       first cycle after each reset; a register reset while half of a write
+       is held
    * - ``test=lite``
      - register access, byte strobes, unlisted and read-only addresses, a
-       read and a write of one address at the same edge
+       read and a write of one address at the same edge, writes whose address
+       and data handshakes are up to three cycles apart in either order (to
+       ``MAP_LO``, a commit and a flush) with the readies and the one
+       response checked in every cycle
    * - ``test=clear``
      - a clear in mid-block, a clear during a clear, a clear with a flush, a
        clear while the egress is stopped
@@ -893,9 +910,15 @@ read data when a macro is not enabled.
        the first drop of each flush falls on the fixed read schedule, then
        in all-miss traffic until drops have met the first and the second
        beat of an update pair
+   * - ``test=reserve_close``
+     - a block of 256 rows that closes with an open update pair and a last
+       row missing in every dictionary column, followed by records that miss
+       everywhere and then 4,096 random hits and misses, with every beat
+       accepted; every record must be accepted one frame after the one
+       before
 
 ``make throughput`` builds the RTL at ``NUM_DICT`` = 3, 4, 5 and 6 and runs
-``test=workload`` and ``test=all_miss`` at each value.  It fails unless every
+``test=workload``, ``test=all_miss`` and ``test=reserve_close`` at each value.  It fails unless every
 run ends with ``BENCH PASS`` and prints the three figures, and unless the rate
 is the same at every value and at least 500 M records/s, with no ingress stall
 and a flush read latency of at most 5 cycles.
