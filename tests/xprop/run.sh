@@ -36,8 +36,8 @@ fi
 
 # the broken case drops the reset term from the enable of one register file clock gate
 if [ $bad = 1 ]; then
-  sed -i 's/\.enable((map_lo_write & s_axil_wstrb\[b\]) | lite_reset),/.enable(map_lo_write \& s_axil_wstrb[b]),/' "$out/rtl/hce_regfile.v"
-  grep -q "\.enable(map_lo_write & s_axil_wstrb\[b\])," "$out/rtl/hce_regfile.v"
+  sed -i 's/\.enable((map_lo_write & write_strobe\[b\]) | lite_reset),/.enable(map_lo_write \& write_strobe[b]),/' "$out/rtl/hce_regfile.v"
+  grep -q "\.enable(map_lo_write & write_strobe\[b\])," "$out/rtl/hce_regfile.v"
 fi
 
 iverilog -g2005 -o "$out/xprop.vvp" "${tops[@]}" -P xprop_tb.NUM_DICT="$num_dict" \
