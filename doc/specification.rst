@@ -656,7 +656,7 @@ beats the reserve closed an ingress slot at ``NUM_DICT`` = 6 while the DMA
 writer accepted every beat (Update FIFO and reserve).  It adds 1,024 entry
 flip-flops, and the register file's held write address and data 46, 1,072
 flip-flops in all with their control.  The netlist after it gives 89,266 cells after synthesis, 19,760 flip-flops and
-13,430 um² of cells after scan (run ``place-f1``), 53.40% of the frozen core.
+13,430 um² of cells after scan (run ``place-h1``), 53.40% of the frozen core.
 The outline stays frozen, so the start utilization is 1.4 points above the
 52% that fixed it.
 
@@ -675,7 +675,7 @@ was replaced by the outline below, with the same starting figure.
    * - starting utilization
      - 52.04% for the frozen netlist, 52.45% after the read gather change
        (``make check-floorplan``, ``place-7``), 53.40% after the update FIFO
-       change (``place-f1``)
+       change (``place-h1``)
 
 The plan at ``NUM_DICT`` = 4 is about 8,900 um² of cells after scan (about
 15,000 flip-flops) and 14,240 um² of macros, which gives about 44,500 um² of
