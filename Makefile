@@ -110,12 +110,15 @@ $(B)/eco2.odb: $(B)/eco2.key
 	ECO_OUT=eco2 THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(B)/eco2.log flow/eco_route.tcl > $(B)/eco2.out 2>&1
 
 # threshold swap on the repair stage's routed database: cells change flavour
-# in place, so no cell moves and no wire changes
-$(B)/vt.key: $(B)/eco.odb flow/vt_swap.tcl flow/clock_vt.tcl flow/shift_check.tcl $(LATE) FORCE
+# in place, so no cell moves and no wire changes; then hold in shift by clock
+# cell flavour, and both modes timed again
+$(B)/vt.key: $(B)/eco.odb flow/vt_swap.tcl flow/clock_vt.tcl flow/vt_shift.tcl flow/shift_check.tcl $(LATE) FORCE
 	$(call key)
 $(B)/vt.odb: $(B)/vt.key
 	$(OPENROAD) -log $(B)/vt.log flow/vt_swap.tcl > $(B)/vt.out 2>&1
+	$(OPENROAD) -log $(B)/vt_scan.log flow/vt_shift.tcl > $(B)/vt_scan.out 2>&1
 	SHIFT_STAGE=vt $(OPENROAD) -log $(B)/vt_shift.log flow/shift_check.tcl > $(B)/vt_shift.out 2>&1
+	SHIFT_STAGE=vt CHECK_MODE=func $(OPENROAD) -log $(B)/vt_func.log flow/shift_check.tcl > $(B)/vt_func.out 2>&1
 
 # the repair stage must stop when the extraction is not in force
 eco-bad: $(B)/route.odb
