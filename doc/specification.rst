@@ -821,7 +821,17 @@ Every port except ``m_axis_tready`` has a register beside its pin.  SLVT cells
 are at most 28% of cells, and LVT is the main threshold.  The last step on the
 routed layout changes threshold flavours only, which keeps every wire: cells on
 paths short of setup take SLVT, cells on paths short of hold a slower flavour,
-and the clock gate and buffers above a late port register SLVT.
+and the clock gate and buffers above a late port register SLVT.  In scan
+shift every port, ``scan_en`` among them, is timed with the tester's budget of
+4 ns on the 10 ns period.  The enable reaches the register file's flip-flops
+beside its west pin within about 60 ps, so after the threshold swap a cell
+after an input port on a path short of hold in shift takes a slower flavour,
+and the clock cell above the register a faster one, which brings that
+register's clock earlier.  The ``lite_clk`` tree is moved towards ``clk``'s
+mean only while the two lie more than 10 ps apart, because each picosecond
+later costs that hold.  The last stage reads its constraints after the
+extraction, so that each port budget counts from a reference register chosen
+on extracted arrivals, as in sign-off.
 
 .. list-table:: Estimates at SS
    :header-rows: 1

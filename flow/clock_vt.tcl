@@ -19,7 +19,9 @@
 # loaded), the earliest against the latest.  The setup and hold swaps after
 # this step see the new arrivals.
 set clock_skew_aim [expr {[info exists ::env(VT_SKEW_AIM)] ? $::env(VT_SKEW_AIM) : 50.0}]
-set clock_gap_aim 3.0
+# lite_clk moves only while its mean lies over 10 ps from clk's, because each
+# ps later costs hold at the scan enables of the register file
+set clock_gap_aim 10.0
 set clock_max_moves 80
 
 # clock pins of the scan registers on a clock, and for clk the memories'

@@ -9,11 +9,13 @@ set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "shift"}]
 set_thread_count $threads
 open_stage_corners $stage {slow typical fast}
 set ::clock_tree_built 1
-read_constraints [dict get [list func $sdc_func shift $sdc_shift] $mode]
 set_cut_resistance
 foreach corner $::stage_corners {
   read_spef -corner $corner $build/$stage.spef
 }
+# The constraints are read after the extraction, so that each port budget's
+# reference register is chosen on extracted arrivals, as the sign-off does.
+read_constraints [dict get [list func $sdc_func shift $sdc_shift] $mode]
 
 set report [open $build/${stage}_${mode}.rpt w]
 puts $report "corner  setup_wns  hold_wns"

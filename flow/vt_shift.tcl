@@ -12,11 +12,13 @@ set hold_target [expr {[info exists ::env(VT_SHIFT_HOLD_TARGET)] ? $::env(VT_SHI
 set_thread_count $threads
 open_stage_corners $stage {slow typical fast}
 set ::clock_tree_built 1
-read_constraints $sdc_shift
 set_cut_resistance
 foreach corner $::stage_corners {
   read_spef -corner $corner $build/$stage.spef
 }
+# The constraints are read after the extraction, so that each port budget's
+# reference register is chosen on extracted arrivals, as the sign-off does.
+read_constraints $sdc_shift
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -45,6 +47,35 @@ proc clock_cell_above {register_inst levels} {
   return $cell
 }
 
+# cells after an input port on a path to the endpoint; a path from a port is
+# timed in shift alone or against the port's own budget in func, so slowing
+# such a cell leaves the register paths as they are
+proc port_path_cells {end} {
+  set start [get_full_name [get_property $end startpoint]]
+  if {[llength [get_ports -quiet $start]] != 1} {
+    return {}
+  }
+  set cells {}
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    if {[get_full_name $pin] ne $start && [get_property $pin direction] eq "output"} {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$inst ne "NULL" && $inst ne "" && [$inst getName] ni $cells} {
+        lappend cells [$inst getName]
+      }
+    }
+  }
+  return $cells
+}
+
+proc slower_twin {master_name} {
+  if {![regexp {^((?:BUF|INV|HB)[^_]*)_ASAP7_75t_(L|SL)$} $master_name -> base flavour]} {
+    return ""
+  }
+  set twin ${base}_ASAP7_75t_[dict get {SL L L R} $flavour]
+  return [expr {[$::db findMaster $twin] eq "NULL" ? "" : $twin}]
+}
+
 foreach corner $::stage_corners {
   puts [format "vt shift: read %s hold WNS %.2f ps" $corner [corner_worst $corner min]]
 }
@@ -58,6 +89,20 @@ for {set round 1} {$round <= 8} {incr round} {
   }
   set worst [get_property [lindex $ends 0] slack]
   set moved {}
+  set slowed 0
+  foreach end $ends {
+    foreach inst_name [port_path_cells $end] {
+      set inst [$block findInst $inst_name]
+      set master [[$inst getMaster] getName]
+      set twin [slower_twin $master]
+      if {$twin ne "" && $inst_name ni $moved} {
+        replace_cell $inst_name $twin
+        lappend moved $inst_name
+        lappend swapped [list $inst_name $master $twin]
+        incr slowed
+      }
+    }
+  }
   foreach end $ends {
     if {[catch {get_cells -of_objects [get_property $end endpoint]} register] || [llength $register] != 1 ||
         ![string match SDF* [get_property $register ref_name]]} {
@@ -81,8 +126,8 @@ for {set round 1} {$round <= 8} {incr round} {
       }
     }
   }
-  puts [format "vt shift: round %d, %d endpoints short (worst %.2f ps), %d clock cells faster" \
-    $round [llength $ends] $worst [llength $moved]]
+  puts [format "vt shift: round %d, %d endpoints short (worst %.2f ps), %d port path cells slower, %d clock cells faster" \
+    $round [llength $ends] $worst $slowed [expr {[llength $moved] - $slowed}]]
   if {[llength $moved] == 0} {
     break
   }

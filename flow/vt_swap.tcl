@@ -37,11 +37,13 @@ set max_rounds 12
 set_thread_count $threads
 open_stage_corners $eco_in {slow typical fast}
 set ::clock_tree_built 1
-read_constraints $sdc_func
 set_cut_resistance
 foreach corner $::stage_corners {
   read_spef -corner $corner $build/$eco_in.spef
 }
+# The constraints are read after the extraction, so that each port budget's
+# reference register is chosen on extracted arrivals, as the sign-off does.
+read_constraints $sdc_func
 set db [ord::get_db]
 set block [ord::get_db_block]
 
