@@ -1256,3 +1256,124 @@ column give the reports and the reasoning.
      - 0 (router); 0 (113 windows)
      - 14,509.9
      - release-2-1
+   * - ``function-7``
+     - 830a0a5 tree (the split write, the eight-beat FIFO and the new tests)
+     - 3
+     - signoff run -j 4 --only lock,design,bench,mutants,coverage: 5 passed, bench 16 of 16, coverage 100% of 520 lines and 224 branches, mutants 29 of 30 (the equivalent survivor in the reserve) and 20 of 20 in control; on release 2.1's RTL lite, reset_lite, reserve and reserve_close fail
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release-2-2
+   * - ``throughput-2``
+     - 830a0a5 tree
+     - 3 to 6
+     - make -j2 throughput: workload, all_miss and reserve_close at each NUM_DICT, 500.0 M records/s, no ingress stall, flush latency 5; throughput-bad fails on each of its four cases; on release 2.1's RTL 499.9 M records/s and 1 stall cycle at NUM_DICT 6
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release-2-2
+   * - ``place-h1``
+     - 7f167cd, 065a828 (flow-h1)
+     - 3
+     - synthesis to placement, 8 minutes: 89,266 cells after synthesis, 19,760 flip-flops in 12 chains of 1,646 and 1,647, start utilization 53.40%; the shift view check on it finds no unconstrained endpoint, and 14,061 with scan_en held
+     - +1.4
+     - 0
+     - +12.9
+     - -
+     - -
+     - 27,648
+     - release-2-2
+   * - ``cts-h1``
+     - 7f167cd, 065a828 (flow-h1)
+     - 3
+     - tree stage, 17 minutes: band cluster inputs -47.0 to +2.8 ps from the north clusters' mean, skew within clk 81.3 ps at SS and 55.1 at FF, 307 clock buffers; worst setup paths the scan outputs of the last chain registers
+     - -203.5
+     - 0.40
+     - -54.5
+     - -
+     - -
+     - 28,200
+     - release-2-2
+   * - ``tree-d1``
+     - cts-h1 with BUFx8 and BUFx10 chains and BUFx4 to BUFx8 channel buffers allowed (scratch copy, not in the flow)
+     - 3
+     - tree stage at 4 threads on place-h1: band cluster inputs -35.6 to +1.3 ps, skew within clk 62.8 ps at SS and 45.7 at FF
+     - +8.9
+     - 0
+     - -54.7
+     - -
+     - -
+     - -
+     - release-2-2
+   * - ``grt-h1``
+     - 7f167cd, 065a828 (flow-h1)
+     - 3
+     - global route stage, 10 minutes: 1,992 hold buffers, 1,267,465 um on the guides, skew within clk 79.4 ps at SS
+     - +21.1 (global route)
+     - 0
+     - met (10 ps margin)
+     - 0
+     - -
+     - -
+     - release-2-2
+   * - ``route-h1``
+     - 7f167cd, 065a828 (flow-h1)
+     - 3
+     - detailed route at 14 threads, 51 minutes, 0 violations, 1,081,118 um, 21.9 GB peak: skew within clk 92.1 ps at SS, the worst setup paths from read_gather.lane[1].column_pair[0] to the egress gather register
+     - -109.5
+     - 1.62
+     - -13.6
+     - 0
+     - 0 violations
+     - 28,799
+     - release-2-2
+   * - ``eco-h1``
+     - 7f167cd, 065a828 (flow-h1)
+     - 3
+     - repair stage: 434 new and 59 resized cells in the first pass, 8 in the second, 31 in the shift pass (16 minutes); full detailed route at 14 threads, 52 minutes, 0 violations, 1,082,461 um; scan_en to the register file's scan enables -1.5 ps at SS in shift
+     - -24.4
+     - 0.11
+     - +3.9
+     - 0
+     - 0 violations
+     - 28,857
+     - release-2-2
+   * - ``vt-h1``
+     - 61e759b (flow-h1)
+     - 3
+     - threshold swap: 25 clock cells, 116 setup and 7 hold swaps, then 4 register file clock gates faster for shift hold (-5.64 to +4.50 ps at SS); both modes met on the same extraction; SLVT 8.1%; skew within clk 71.7 ps at SS; a first run at 065a828 stopped on the shift check (-5.64 ps at SS)
+     - +19.4
+     - 0
+     - +6.65 (FF)
+     - -
+     - -
+     - 28,857
+     - release-2-2
+   * - ``signoff-h1``
+     - 61e759b, flow-h1's build
+     - 3
+     - make THREADS=8 SIGNOFF_ARGS=--record signoff on vt-h1's stream (85 minutes): SIGNOFF FAIL, 27 passed, failed: slack (hold -4.6 ps at SS on scan_in[0] to a scan input in func and shift, -13.9 ps at SS on scan_en to the register file in shift); 1 own step failed, the command
+     - +19.4
+     - 0
+     - -13.9 (SS, shift)
+     - -
+     - pass
+     - 15,157.3
+     - release-2-2
+   * - ``vt-h2``
+     - b22ba65, eco-h1's database (copy, 4 threads)
+     - 3
+     - threshold swap with the constraints read after the extraction, the lite_clk balance only outside 10 ps, and the shift hold step: 144 swaps (5 hold), then 12 clock cells faster in shift; shift hold +7.32 / +2.67 / +3.38 ps at SS / TT / FF; lite_clk 13.8 ps before clk's mean at SS; make THREADS=8 gds in flow-h1's build at b22ba65 swapped the same cells and streamed the same final.def
+     - +19.4
+     - 0
+     - +6.65 (FF)
+     - -
+     - -
+     - 28,857
+     - release-2-2
