@@ -1377,3 +1377,14 @@ column give the reports and the reasoning.
      - -
      - 28,857
      - release-2-2
+   * - ``signoff-h2``
+     - b22ba65, vt-h2's stream
+     - 3
+     - signoff run signoff/hce.toml -D build=(the copy) -j 12 --record (73.2 minutes): SIGNOFF PASS, 28 passed, runs/signoff.csv written; hold +1.8 ps at TT in shift, +6.7 at FF in func; then make THREADS=8 gds in flow-h1's build at b22ba65 streamed the same final.def and make THREADS=4 SIGNOFF_RUN=true signoff ran every own step: 0 step(s) failed
+     - +19.4
+     - 0
+     - +1.8 (TT, shift)
+     - -
+     - pass
+     - 15,157.3
+     - release-2-2

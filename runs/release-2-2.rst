@@ -1,6 +1,6 @@
-===========================================================================
+============================================================================
 Release 2.2: split register writes, an eight-beat update FIFO and timed scan
-===========================================================================
+============================================================================
 
 Release 2.2 repairs three faults of release 2.1 (fa00a4e) at their causes and
 lays the block out again in the frozen outline and pin order.
@@ -185,3 +185,50 @@ register file and the ``lite_clk`` root a faster flavour in four rounds::
 outside release 2.1's 10 ps target.  ``make THREADS=8 gds`` in ``flow-h1``'s
 build folder at b22ba65 ran the same stage at 8 threads and swapped the same
 cells.
+
+Sign-off
+========
+
+Run ``signoff-h2``, ``signoff run signoff/hce.toml -D build=(the copy) -j 12
+--record`` on ``vt-h2``'s stream (01:45 to 02:58), gave::
+
+    SIGNOFF PASS hce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff-h1`` (``vt-h1``)
+     - ``signoff-h2`` (``vt-h2``)
+   * - ``func`` hold at SS / TT / FF (ps)
+     - -4.6 / +4.6 / +6.7
+     - +7.3 / +10.8 / +6.7
+   * - ``shift`` hold at SS / TT / FF (ps)
+     - -13.9 / -7.7 / -1.7
+     - +6.5 / +1.8 / +3.2
+   * - ``func`` setup at SS (ps)
+     - +19.4
+     - +19.4
+   * - power (mW)
+     - 106.1
+     - 106.1
+   * - timed endpoints
+     - 106,255
+     - 106,255
+
+``make THREADS=8 gds`` in ``flow-h1``'s build folder at b22ba65 ran the
+threshold swap stage at 8 threads, swapped the cells that ``vt-h2`` had
+swapped and streamed the same ``final.def`` (``cmp``).  ``make THREADS=4
+SIGNOFF_RUN=true signoff`` there ran every own step of the target without
+the command and ended with ``0 step(s) failed``: the scan shift simulation
+passed (12 chains, 19,760 flip-flops) and its cut case failed, both
+four-state simulations passed, ``check-floorplan`` (start utilization
+unmet and waived) and ``check-final`` (SLVT 8.1%, read path from bank 0
++119.2 ps) passed and their bad cases failed, the repair stage's extraction
+check stopped on its failing case, ``make views`` wrote all ten views with
+the ``shift`` SDC read without a finding, ``make views-bad`` failed as it
+must, ``make accept`` passed and its bad cases failed, and ``make paths``
+wrote its four reports.
+
+Not run: a release run (``--release``) from a clean checkout, ``make
+model``, and the throughput runs on the netlist.
